@@ -1,0 +1,227 @@
+================
+rob_rx interface
+================
+
+rob_rx has four groups of ports: the lanes from the PHY on the west edge, the
+packet output to the memory controller on the east edge, the AXI4-Lite
+register target on the north edge, and the clocks, resets and scan ports. The
+line code, frame and store rules behind these ports are in the rob_rx plan.
+The top has one parameter, EB_DEPTH (default 8, legal 6 to 12).
+
+Ports
+=====
+
+Input budgets give the latest arrival after the clock edge at the pin, and
+output budgets the external delay that the output must leave room for. The
+earliest arrival is 0 ps in every case.
+
+=================  ===  =====  ========  ===================================================  ==================
+Port               Dir  Width  Clock     Meaning                                              Budget
+=================  ===  =====  ========  ===================================================  ==================
+``rx_clk0..3``     in   1      own       recovered lane clock, 830.078 MHz +/-200 ppm         clock
+``rx_rst_n0..3``   in   1      async     lane reset, active low                               16 ns low at least
+``rx_data0..3``    in   64     rx_clkN   lane bits, bit 0 received first                      input, 420 ps
+``core_clk``       in   1      own       1.0625 GHz                                           clock
+``core_rst_n``     in   1      async     core reset, active low                               16 ns low at least
+``cfg_clk``        in   1      own       ``core_clk`` / 2, rising edges aligned               clock
+``cfg_rst_n``      in   1      async     register reset, active low                           16 ns low at least
+``s_axi_awaddr``   in   12     cfg_clk   write byte address                                   input, 850 ps
+``s_axi_awvalid``  in   1      cfg_clk   write address valid                                  input, 850 ps
+``s_axi_awready``  out  1      cfg_clk   write address ready                                  output, 850 ps
+``s_axi_wdata``    in   32     cfg_clk   write data                                           input, 850 ps
+``s_axi_wstrb``    in   4      cfg_clk   write byte strobes                                   input, 850 ps
+``s_axi_wvalid``   in   1      cfg_clk   write data valid                                     input, 850 ps
+``s_axi_wready``   out  1      cfg_clk   write data ready                                     output, 850 ps
+``s_axi_bresp``    out  2      cfg_clk   write response, OKAY 0 or SLVERR 2                   output, 850 ps
+``s_axi_bvalid``   out  1      cfg_clk   write response valid                                 output, 850 ps
+``s_axi_bready``   in   1      cfg_clk   write response ready                                 input, 850 ps
+``s_axi_araddr``   in   12     cfg_clk   read byte address                                    input, 850 ps
+``s_axi_arvalid``  in   1      cfg_clk   read address valid                                   input, 850 ps
+``s_axi_arready``  out  1      cfg_clk   read address ready                                   output, 850 ps
+``s_axi_rdata``    out  32     cfg_clk   read data                                            output, 850 ps
+``s_axi_rresp``    out  2      cfg_clk   read response, OKAY 0 or SLVERR 2                    output, 850 ps
+``s_axi_rvalid``   out  1      cfg_clk   read data valid                                      output, 850 ps
+``s_axi_rready``   in   1      cfg_clk   read data ready                                      input, 850 ps
+``out_valid``      out  1      core_clk  a packet is offered on ``out_data``                  output, 470 ps
+``out_ready``      in   1      core_clk  the request queue takes the packet                   input, 470 ps
+``out_data``       out  576    core_clk  {line[511:0], header[63:0]}                          output, 470 ps
+``scan_en``        in   1      any       scan shift enable, 0 in functional use               shift, 1.5 ns
+``scan_in``        in   20     chain's   scan chain inputs                                    shift, 1.5 ns
+``scan_out``       out  20     chain's   scan chain outputs, 0 until the chains are stitched  shift, 1.5 ns
+=================  ===  =====  ========  ===================================================  ==================
+
+Inside the block this leaves 1204.465 - 420 - 36 = 748 ps from ``rx_data`` to
+its first register at the fastest lane clock, 941.176 - 470 - 28 = 443 ps for
+``out_data`` and ``out_valid`` from the clock and for ``out_ready`` to its
+registers, and 1882.352 - 850 - 28 = 1,004 ps on each AXI path.
+
+Lanes
+=====
+
+Each ``rx_dataN`` carries 64 bits of one lane per ``rx_clkN`` cycle, bit 0
+first, with no word alignment to the 66-bit blocks. The two lanes of a link
+must have the same mean frequency, and the skew between them must be within
+four blocks (the specification's, at EB_DEPTH 8). Lane data is ignored while
+the lane is in reset and until it has locked.
+
+Packet output
+=============
+
+``out_valid``, ``out_ready`` and ``out_data`` follow the usual valid and ready
+rules on ``core_clk``:
+
+* A packet is transferred at a rising edge at which both ``out_valid`` and
+  ``out_ready`` are high. One transfer is one whole packet.
+* Once ``out_valid`` is high it stays high, with ``out_data`` unchanged, until
+  the transfer. Only a core reset takes it low earlier.
+* ``out_valid`` does not wait for ``out_ready``. ``out_ready`` may be low for
+  any number of cycles and may change in any cycle.
+* For each requester (``out_data[7:0]``) the packets come out in sequence
+  order with no gap and no repeat, except where a window command skipped
+  sequences or a core reset set the head back to 0. The order between requesters is free.
+* ``out_valid`` is low while the core is in reset.
+
+Register target
+===============
+
+``cfg_regs`` is an AXI4-Lite target with 12-bit byte addresses and 32-bit
+data, without the protection signals.
+
+* It serves one transaction at a time. The next address is accepted only after
+  the previous response has been taken.
+* ``s_axi_awready`` and ``s_axi_wready`` may rise together or apart, and the
+  address and data may be given in either order. A write acts once both have
+  been taken.
+* The response (``s_axi_bvalid`` or ``s_axi_rvalid``) comes within four
+  ``cfg_clk`` cycles of the last handshake, and is held until it is taken.
+* Every register is 32 bits at a word-aligned address. An address whose bits
+  1:0 are not zero is treated as unused.
+* A read of an unused address, or of WINDOW_CMD, returns 0 with SLVERR. A write
+  to an unused or read-only address is ignored with SLVERR.
+
+Register map
+============
+
+L is the link (0 or 1), R the drop reason and C the context (requester, 0 to
+31). Bits not named read 0.
+
+==================  =============  ======  ==========  =======================================================
+Address             Name           Access  Reset       Fields
+==================  =============  ======  ==========  =======================================================
+0x000               ID             RO      0x524F4252  [31:0] block identity
+0x004               LANE_STATUS    RO      lock        [3:0] block lock per lane, [7:4] marker seen per lane
+0x008               LINK_STATUS    RO      0           link 0: [0] deskewed, [1] lane B leads, [4:2] skew;
+                                                       link 1: [16], [17], [20:18]
+0x00C               OVERFLOW       RW1C    0           [3:0] sticky elastic buffer overflow per lane
+0x010               WINDOW_CMD     WO      none        [4:0] context, [7] force, [19:8] new head,
+                                                       [31:20] expected head
+0x014               WINDOW_STATUS  RO      0           [0] busy, [2:1] last result, [15:8] packets discarded
+0x100 + 0x40L + 4R  DROP           RO      0           [15:0] drops of reason R on link L, saturating
+0x120 + 0x40L       ACCEPTED       RO      0           [15:0] packets of link L written to the store, wrapping
+0x124 + 0x40L       LONE_MARKER    RO      0           [15:0] lone markers on link L, saturating
+0x128 + 0x40L       DESKEW_LOST    RO      0           [15:0] deskew losses on link L, saturating
+0x200 + 4C          CONTEXT        RO      0           [11:0] head, [31:16] bitmap
+==================  =============  ======  ==========  =======================================================
+
+Drop reasons R are 0 crc, 1 sync, 2 start, 3 requester, 4 window, 5 stale, 6
+duplicate and 7 aborted, as defined in the rob_rx plan (Frame, and Store and
+scanner). Every dropped packet is counted once, under one reason, on the link
+that carried it.
+
+Status
+------
+
+* LANE_STATUS[3:0] is each lane's lock, taken through a two-flop synchronizer
+  into ``cfg_clk`` with no reset of its own, so it follows the lane within
+  three ``cfg_clk`` cycles, also just after a cfg reset.
+  LANE_STATUS[7:4] is set when the deskew pops a marker of that lane and
+  cleared when the lane loses lock and by a core reset.
+* LINK_STATUS gives, per link, whether it is deskewed, whether lane B's marker
+  led at acquisition, and the skew, as the rob_rx plan defines them (Deskew,
+  Acquisition).
+* An OVERFLOW bit is set by an overflow of that lane's elastic buffer and
+  stays set until a write of 1 to it with ``s_axi_wstrb[0]`` high, or a cfg
+  reset. A core reset does not clear it.
+
+Counters
+--------
+
+Counters live in the core domain and are read directly, since ``cfg_clk`` and
+``core_clk`` are synchronous. A read gives the value in one core cycle during
+the access. Counters clear on a core reset only.
+
+Context view
+------------
+
+CONTEXT gives the head of context C and its arrival bitmap by slot: bit 16 + s
+is set when the packet of sequence head + ((s - head) mod 16) is stored. Head
+and bitmap are taken in the same core cycle.
+
+Window command
+--------------
+
+A write to WINDOW_CMD starts a window reset of the context in [4:0] (see the
+rob_rx plan, Window reset). The write must enable all four byte strobes.
+
+* The write is refused with SLVERR, and has no effect, when a command is busy,
+  when the core is in reset, or when a strobe is low.
+* Otherwise it is accepted with OKAY and WINDOW_STATUS[0] (busy) is set by the
+  time the response is given.
+* When the command has acted, busy falls and WINDOW_STATUS[2:1] gives the
+  result: 1 applied, 2 not applied (the head differed from the expected head
+  and force was 0). [15:8] gives the number of stored packets discarded, 0
+  when not applied.
+* A core reset while busy cancels the command: busy falls, the result is 3
+  (cancelled) and [15:8] is 0. The core reset has set every head to 0, so the
+  command leaves no effect.
+* The result 0 means that no command has completed since the last cfg reset.
+* A command acts within 64 core cycles of its write response while the core
+  runs.
+
+Resets at the ports
+===================
+
+Each reset port is asynchronous and must be held low for at least 16 ns. Its
+timing, and what each reset clears, are in the rob_rx plan (Resets). A transfer
+in the cycles before the reset reaches its domain completes normally, and from
+the cycle after the reset has left, every port of the domain takes transfers
+normally.
+
+Where requests meet
+===================
+
+The table gives the outcome, or says that the order is free, wherever two
+requests can meet on one address or resource.
+
+=============================================  ==========================================================================
+Case                                           Outcome
+=============================================  ==========================================================================
+both framers want one bank group               One is written first and the other in the group's next free cycle. The
+                                               order is free. Neither waits more than three cycles and no packet is lost.
+one packet on both links                       Released once. The other copy is dropped as duplicate while the first is
+                                               stored, or as stale once it has been released. Which link's copy is kept,
+                                               and so which link counts the drop, is free.
+window reset and a waiting write               The reset never acts in the cycle in which a write of its context is
+                                               checked. A write that waits across the reset is checked against the new
+                                               head and bitmap.
+window reset and a pick in flight              The picked packet is released. The pick has moved the head first, so a
+                                               command that expected the old head is not applied unless forced.
+window reset and a late packet of its context  The packet is checked entirely under the old head or entirely under the
+                                               new one, never stored under one window and released under the other.
+window command while one is busy               Refused with SLVERR. The busy command and WINDOW_STATUS are unchanged.
+window command and a core reset                A pending command is cancelled (result 3), and a write during the reset
+                                               is refused with SLVERR. No command acts after the core reset.
+window command and a cfg reset                 The request is withdrawn. If the core had taken it, it acts once and its
+                                               result is not reported. WINDOW_STATUS reads 0 after the reset.
+register access during a cfg reset             No handshake: the AXI readies and valids are low. A transaction in
+                                               progress is dropped without a response.
+register access during a core reset            Served. Counters, LINK_STATUS, LANE_STATUS[7:4] and CONTEXT read 0, and
+                                               WINDOW_CMD is refused with SLVERR.
+register access during a lane reset            Served. The lane's lock bit reads 0 within three ``cfg_clk`` cycles.
+read and write in the same cycle               The write is served first, then the read.
+OVERFLOW clear and a new overflow              The bit stays set.
+``out_ready`` low for long                     ``out_valid`` and ``out_data`` hold. The FIFO fills, picks stop, and the
+                                               store goes on accepting every packet inside its window. Packets beyond a
+                                               context's window are dropped as window. When ``out_ready`` rises the
+                                               store drains at one packet per cycle, with nothing lost or repeated.
+=============================================  ==========================================================================

@@ -1,0 +1,116 @@
+# LAYOUT THROUGH PLACEMENT
+# Included by the top Makefile after tools/tools.mk, which names the router
+# (PNR), the synthesized netlist (SYN_NETLIST) and the flow SDC (SYN_SDC).
+
+PNR_DIR          := build/pnr
+PNR_THREADS      := 4
+CORE_UTILIZATION := 54
+PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+PNR_NETLIST      ?= $(SYN_NETLIST)
+PNR_SDC          ?= $(SYN_SDC)
+OPENROAD         ?= openroad
+
+PNR_STAGES   := floorplan pdn scan place
+PNR_SDC_ALL  := $(PNR_SDC) constraints/common.sdc
+PNR_SETTINGS := threads=$(PNR_THREADS) utilization=$(CORE_UTILIZATION) platform=$(PLATFORM_DIR) netlist=$(PNR_NETLIST)
+
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) \
+  PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) CORE_UTILIZATION=$(CORE_UTILIZATION)
+
+# STAGE INPUTS
+floorplan_inputs := $(PNR_NETLIST)
+pdn_inputs       := $(PNR_DIR)/floorplan.odb
+scan_inputs      := $(PNR_DIR)/pdn.odb
+place_inputs     := $(PNR_DIR)/scan.odb flow/stitch.tcl
+
+# STAGES
+# A stage runs again when the content of its inputs changes, not their dates.
+# Its .sums file holds the inputs' hashes and the settings, and is rewritten
+# only when these differ from the last run.
+define pnr_stage
+$(PNR_DIR)/$(1).sums: $($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum flow/common.tcl flow/$(1).tcl $($(1)_inputs) $(PNR_SDC_ALL) && \
+	  echo "$(PNR_SETTINGS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sums
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$(PNR_ENV) $(PNR) -no_splash -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/$(1).time
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
+
+.PHONY: FORCE floorplan pdn scan-insert place
+FORCE:
+floorplan: $(PNR_DIR)/floorplan.odb
+pdn: $(PNR_DIR)/pdn.odb
+scan-insert: $(PNR_DIR)/scan.odb
+place: $(PNR_DIR)/place.odb
+
+# LAYOUT TARGETS
+# Holds the placed design and the flow's settings to the floorplan and scan
+# targets of the architecture.
+.PHONY: check-layout
+check-layout: $(PNR_DIR)/place.odb
+	$(PYTHON) scripts/check_layout.py --floorplan $(PNR_DIR)/floorplan.def \
+	  --placed $(PNR_DIR)/place.def --platform $(PLATFORM_DIR) \
+	  --sdc constraints/common.sdc --flow flow/common.tcl
+
+# PICTURE
+# The router draws nothing, so the open tool renders the placed DEF.
+.PHONY: layout-picture
+layout-picture: $(PNR_DIR)/place.png
+
+$(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/place.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+# LAYOUT AFTER PLACEMENT
+# The tree, routing and finishing stages time two corners in one session
+# (flow/corners.tcl) and run on eight threads. Each restarts from the database
+# of the stage before it, and runs again when that one's content changes.
+ROUTE_THREADS  := 8
+ROUTE_STAGES   := cts grt route finish
+ROUTE_SETTINGS := threads=$(ROUTE_THREADS) platform=$(PLATFORM_DIR)
+
+ROUTE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) \
+  PNR_THREADS=$(ROUTE_THREADS)
+
+cts_inputs    := $(PNR_DIR)/place.odb
+grt_inputs    := $(PNR_DIR)/cts.odb
+route_inputs  := $(PNR_DIR)/grt.odb
+finish_inputs := $(PNR_DIR)/route.odb
+
+# The finishing stage writes the final database, DEF and netlist.
+cts_output    := $(PNR_DIR)/cts.odb
+grt_output    := $(PNR_DIR)/grt.odb
+route_output  := $(PNR_DIR)/route.odb
+finish_output := $(PNR_DIR)/final.odb
+
+define route_stage
+$(PNR_DIR)/$(1).sums: $($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum flow/corners.tcl flow/$(1).tcl $($(1)_inputs) $(PNR_SDC_ALL) && \
+	  echo "$(ROUTE_SETTINGS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+$($(1)_output): $(PNR_DIR)/$(1).sums
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$(ROUTE_ENV) $(PNR) -no_splash -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/$(1).time
+endef
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(stage))))
+
+.PHONY: cts grt route finish
+cts: $(PNR_DIR)/cts.odb
+grt: $(PNR_DIR)/grt.odb
+route: $(PNR_DIR)/route.odb
+finish: $(PNR_DIR)/final.odb
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb

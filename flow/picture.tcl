@@ -1,0 +1,13 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and pins only: the power straps would hide the placement.
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

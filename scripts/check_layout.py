@@ -1,0 +1,566 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import statistics
+import sys
+from collections import defaultdict, deque
+
+# TARGETS
+FLOORPLAN_UTILIZATION = 54.0   # percent of the core L, synthesized cells and macros
+UTILIZATION_TOLERANCE = 1.0
+PLACED_UTILIZATION_MAX = 65.0  # all placed cells, taps and macros
+NOTCH_SHARE = (0.45, 0.55)     # notch size over the bounding box, in x and in y
+CHAIN_COUNT = 20
+CHAIN_LIMIT = 1000
+TOP_SIGNAL_LAYER = 7
+CLOCK_PORTS = ["rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "core_clk", "cfg_clk"]
+NORTH_PORTS = re.compile(r"^(s_axi_.*|core_clk|cfg_clk|core_rst_n|cfg_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
+EAST_PORTS = re.compile(r"^out_")
+LANE_PORTS = re.compile(r"^(rx_data(\d)\[(\d+)\]|rx_clk(\d)|rx_rst_n(\d))$")
+MACRO_NAME = re.compile(r"\.(g[01])_(line_lo|line_hi|header)\.u_ram$")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
+
+
+class CheckError(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LEF
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS ([A-Z ]+?) ;", body)
+            if not size or not kind:
+                raise CheckError(f"LEF {path}: macro {name} has no SIZE or CLASS")
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            cells[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
+                           "class": kind.group(1).strip(), "pins": pins}
+    if not cells:
+        raise CheckError("no cells read from LEF")
+    return cells
+
+
+# DEF
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"DEF has no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA (.*?) ;", text, re.M)
+    if not units or not die:
+        raise CheckError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = [(int(x) / scale, int(y) / scale)
+                     for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die.group(1))]
+
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+        design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale))
+
+    design["components"] = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        tokens = statement.split()
+        if len(tokens) < 3 or tokens[0] != "-":
+            continue
+        name, master = unescape(tokens[1]), tokens[2]
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in tokens:
+                index = tokens.index(status)
+                place = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale, tokens[index + 5])
+        design["components"][name] = {"master": master, "place": place}
+
+    design["pins"] = {}
+    for statement in section(text, "PINS").split(";"):
+        tokens = statement.split()
+        if len(tokens) < 2 or tokens[0] != "-":
+            continue
+        name = unescape(tokens[1])
+        pin = {"direction": None, "layer": None, "box": None, "place": None, "use": None}
+        if "DIRECTION" in tokens:
+            pin["direction"] = tokens[tokens.index("DIRECTION") + 1]
+        if "USE" in tokens:
+            pin["use"] = tokens[tokens.index("USE") + 1]
+        if "LAYER" in tokens:
+            index = tokens.index("LAYER")
+            pin["layer"] = tokens[index + 1]
+            pin["box"] = [int(tokens[index + k]) / scale for k in (3, 4, 7, 8)]
+        for status in ("PLACED", "FIXED"):
+            if status in tokens:
+                index = tokens.index(status)
+                pin["place"] = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale)
+        design["pins"][name] = pin
+
+    design["nets"] = {}
+    design["wire_layers"] = defaultdict(set)
+    for statement in section(text, "NETS").split(";"):
+        body = statement.strip()
+        if not body.startswith("-"):
+            continue
+        name = unescape(body.split()[1])
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)
+                       if not re.fullmatch(r"-?\d+|\*", inst)]
+        design["nets"][name] = connections
+        for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", body):
+            design["wire_layers"][layer].add(name)
+    return design
+
+
+def box_of(component, cells):
+    x, y, orient = component["place"]
+    cell = cells[component["master"]]
+    width, height = cell["width"], cell["height"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+# OUTLINE
+def outline(design):
+    points = design["die"]
+    xs = sorted({x for x, _ in points})
+    ys = sorted({y for _, y in points})
+    if len(points) != 6 or len(xs) != 3 or len(ys) != 3:
+        raise CheckError(f"die is not an L: {points}")
+    x0, notch_x, x1 = xs
+    y0, notch_y, y1 = ys
+    expected = {(notch_x, y0), (x1, y0), (x1, y1), (x0, y1), (x0, notch_y), (notch_x, notch_y)}
+    if set(points) != expected:
+        raise CheckError(f"die is not an L with its notch in the southwest: {points}")
+    margin = min(y for _, y, _ in design["rows"]) - y0
+    core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin) - (notch_x - x0) * (notch_y - y0)
+    return {"x0": x0, "y0": y0, "x1": x1, "y1": y1, "notch_x": notch_x, "notch_y": notch_y,
+            "margin": margin, "core_area": core_area}
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def check_outline(report, shape):
+    width = shape["x1"] - shape["x0"]
+    height = shape["y1"] - shape["y0"]
+    share_x = (shape["notch_x"] - shape["x0"]) / width
+    share_y = (shape["notch_y"] - shape["y0"]) / height
+    ok = NOTCH_SHARE[0] <= share_x <= NOTCH_SHARE[1] and NOTCH_SHARE[0] <= share_y <= NOTCH_SHARE[1]
+    report.check("outline", ok, f"L of {width:.2f} x {height:.2f} um, notch {share_x:.1%} x {share_y:.1%} "
+                 f"of the box in the southwest, core L {shape['core_area']:.0f} um2")
+
+
+def cell_areas(design, cells, with_taps):
+    area = 0.0
+    for name, component in design["components"].items():
+        cell = cells.get(component["master"])
+        if cell is None:
+            raise CheckError(f"{name}: master {component['master']} not in the LEF")
+        if cell["class"] == "CORE WELLTAP" and not with_taps:
+            continue
+        area += cell["width"] * cell["height"]
+    return area
+
+
+def check_utilization(report, floorplan, placed, cells, shape):
+    synthesized = 100.0 * cell_areas(floorplan, cells, False) / shape["core_area"]
+    report.check("utilization at floorplan",
+                 abs(synthesized - FLOORPLAN_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{synthesized:.1f} % of the core L (target {FLOORPLAN_UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
+    final = 100.0 * cell_areas(placed, cells, True) / shape["core_area"]
+    report.check("utilization after placement", final <= PLACED_UTILIZATION_MAX,
+                 f"{final:.1f} % of the core L with taps and repair (at most {PLACED_UTILIZATION_MAX})")
+
+
+def check_keepouts(report, design, cells, shape):
+    notch = (shape["x0"], shape["y0"], shape["notch_x"] + shape["margin"], shape["notch_y"] + shape["margin"])
+    unplaced, in_notch, outside, on_macro = [], [], [], []
+    macros = []
+    for name, component in design["components"].items():
+        if component["place"] is None:
+            unplaced.append(name)
+            continue
+        box = box_of(component, cells)
+        if overlap(box, notch):
+            in_notch.append(name)
+        if (box[0] < shape["x0"] - 1e-6 or box[1] < shape["y0"] - 1e-6
+                or box[2] > shape["x1"] + 1e-6 or box[3] > shape["y1"] + 1e-6):
+            outside.append(name)
+        if cells[component["master"]]["class"] == "BLOCK":
+            macros.append((name, box))
+    for name, component in design["components"].items():
+        if component["place"] is None or cells[component["master"]]["class"] == "BLOCK":
+            continue
+        box = box_of(component, cells)
+        if any(overlap(box, macro_box) for _, macro_box in macros):
+            on_macro.append(name)
+    rows_in_notch = [row for row in design["rows"] if row[1] < notch[3] - 1e-6 and row[0] < notch[2] - 1e-6]
+    report.check("every cell placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
+    report.check("notch keep-out", not in_notch and not rows_in_notch,
+                 f"{len(in_notch)} cells and {len(rows_in_notch)} rows in the notch {in_notch[:3]}")
+    report.check("die keep-out", not outside, f"{len(outside)} cells outside the die {outside[:3]}")
+    report.check("macro keep-out", not on_macro, f"{len(on_macro)} cells on a macro {on_macro[:3]}")
+
+
+def pin_side(pin, shape):
+    if pin["place"] is None or pin["box"] is None:
+        return None, None
+    x, y = pin["place"]
+    box = (x + pin["box"][0], y + pin["box"][1], x + pin["box"][2], y + pin["box"][3])
+    centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    tolerance = 0.01
+    if abs(box[1] - shape["y0"]) < tolerance or abs(box[3] - shape["y1"]) < tolerance:
+        side = "south" if abs(box[1] - shape["y0"]) < tolerance else "north"
+    elif abs(box[0] - shape["x0"]) < tolerance:
+        side = "west"
+    elif abs(box[2] - shape["x1"]) < tolerance:
+        side = "east"
+    else:
+        side = "notch"
+    return side, centre
+
+
+def check_pins(report, design, shape):
+    wrong, unplaced = [], []
+    lanes = defaultdict(lambda: {"data": [], "clock": None, "reset": None})
+    out_y = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        side, centre = pin_side(pin, shape)
+        if side is None:
+            unplaced.append(name)
+            continue
+        lane = LANE_PORTS.match(name)
+        if lane:
+            number = int(lane.group(2) or lane.group(4) or lane.group(5))
+            if side != "west" or centre[1] < shape["notch_y"]:
+                wrong.append(f"{name} on {side}")
+            if lane.group(2):
+                lanes[number]["data"].append(centre[1])
+            elif lane.group(4):
+                lanes[number]["clock"] = centre[1]
+            else:
+                lanes[number]["reset"] = centre[1]
+        elif NORTH_PORTS.match(name):
+            if side != "north":
+                wrong.append(f"{name} on {side}")
+        elif EAST_PORTS.match(name):
+            if side != "east":
+                wrong.append(f"{name} on {side}")
+            out_y.append(centre[1])
+        else:
+            wrong.append(f"{name} has no side in the plan")
+    report.check("pins placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
+    report.check("pin sides", not wrong, f"{len(wrong)} off their side {wrong[:4]}")
+
+    problems = []
+    for number in range(4):
+        lane = lanes[number]
+        if len(lane["data"]) != 64 or lane["clock"] is None or lane["reset"] is None:
+            problems.append(f"lane {number} incomplete")
+            continue
+        above = sum(1 for y in lane["data"] if y > lane["clock"])
+        if abs(above - 32) > 1:
+            problems.append(f"rx_clk{number} has {above} of 64 data pins above it")
+        if number < 3 and lanes[number + 1]["data"]:
+            if min(lane["data"] + [lane["clock"], lane["reset"]]) <= max(lanes[number + 1]["data"]):
+                problems.append(f"lane {number} not above lane {number + 1}")
+    report.check("lane order", not problems, "lane 0 at the top, each clock among its data pins"
+                 if not problems else "; ".join(problems))
+
+    height = shape["y1"] - shape["y0"]
+    middle = shape["y0"] + height / 2
+    if out_y:
+        centre = (min(out_y) + max(out_y)) / 2
+        ok = (abs(centre - middle) <= 0.1 * height and min(out_y) >= shape["y0"] + 0.25 * height
+              and max(out_y) <= shape["y0"] + 0.75 * height)
+        detail = f"out pins from {min(out_y):.1f} to {max(out_y):.1f} um, die height {height:.1f} um"
+    else:
+        ok, detail = False, "no out pins"
+    report.check("out pins at mid height", ok, detail)
+
+
+def check_macros(report, design, cells):
+    found = {}
+    for name, component in design["components"].items():
+        if cells[component["master"]]["class"] != "BLOCK":
+            continue
+        match = MACRO_NAME.search(name)
+        if not match or component["place"] is None:
+            report.check("macros", False, f"unexpected or unplaced macro {name}")
+            return
+        found[f"{match.group(1)}_{match.group(2)}"] = (name, component, box_of(component, cells))
+    if len(found) != 6:
+        report.check("macros", False, f"found {sorted(found)}")
+        return
+    centre_x = statistics.median((box[0] + box[2]) / 2 for _, _, box in found.values())
+    left = {role for role, (_, _, box) in found.items() if (box[0] + box[2]) / 2 < centre_x}
+    right = set(found) - left
+    problems = []
+    for role, (name, component, box) in found.items():
+        orient = component["place"][2]
+        wanted = "FN" if role in left else "N"
+        if orient != wanted:
+            problems.append(f"{role} is {orient}, wants {wanted}")
+    for group in ("g0", "g1"):
+        pair = {f"{group}_line_lo", f"{group}_line_hi"}
+        if len(pair & left) != 1 or len(pair & right) != 1:
+            problems.append(f"{group} line macros are not one per column")
+    if len({"g0_header", "g1_header"} & left) != 1:
+        problems.append("header macros are not one per column")
+    for column in (left, right):
+        by_height = sorted(column, key=lambda role: found[role][2][1])
+        expected = [by_height[0].startswith("g1_line"), by_height[1].endswith("header"),
+                    by_height[2].startswith("g0_line")]
+        if not all(expected):
+            problems.append(f"column order bottom to top {by_height}")
+    pin_edge_left = max(found[role][2][2] for role in left)
+    pin_edge_right = min(found[role][2][0] for role in right)
+    if pin_edge_left >= pin_edge_right:
+        problems.append("no channel between the columns")
+    report.check("macro placement", not problems,
+                 f"left column mirrored, right column as drawn, channel {pin_edge_right - pin_edge_left:.1f} um"
+                 if not problems else "; ".join(problems))
+
+
+# SCAN CHAINS
+def read_scan_plan(path):
+    with open(path) as handle:
+        text = handle.read()
+    block = re.search(r"set scan_chains \{(.*?)\n\}", text, re.S)
+    if not block:
+        raise CheckError(f"{path}: no scan_chains")
+    plan = {}
+    for clock, chains in re.findall(r"(\w+)\s+\{([\d ]+)\}", block.group(1)):
+        for chain in chains.split():
+            plan[int(chain)] = clock
+    return plan
+
+
+class Netlist:
+    def __init__(self, design, cells):
+        self.cells = cells
+        self.masters = {name: component["master"] for name, component in design["components"].items()}
+        self.pin_net = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    direction = design["pins"].get(pin, {}).get("direction")
+                    if direction == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads[net].append(("PIN", pin))
+                    continue
+                self.pin_net[(inst, pin)] = net
+                direction = cells[self.masters[inst]]["pins"].get(pin)
+                if direction is None:
+                    raise CheckError(f"{inst}: {self.masters[inst]} has no pin {pin}")
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def source(self, inst, pin, through_gates):
+        net = self.pin_net.get((inst, pin))
+        for _ in range(64):
+            if net is None or net not in self.driver:
+                return None
+            driver, driver_pin = self.driver[net]
+            if driver == "PIN":
+                return ("PIN", driver_pin)
+            master = self.masters[driver]
+            if REPEATER.match(master):
+                net = self.pin_net.get((driver, "A"))
+            elif through_gates and master.startswith("ICG"):
+                net = self.pin_net.get((driver, "CLK"))
+            else:
+                return (driver, driver_pin)
+        return None
+
+    def reach(self, net):
+        found = []
+        queue = deque([net])
+        seen = set()
+        while queue:
+            current = queue.popleft()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.loads.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append((inst, pin))
+                elif pin == "SI":
+                    found.append((inst, pin))
+                elif REPEATER.match(self.masters[inst]):
+                    output = self.pin_net.get((inst, "Y"))
+                    if output:
+                        queue.append(output)
+        return found
+
+
+def check_scan(report, design, cells, plan):
+    netlist = Netlist(design, cells)
+    flops = [name for name, master in netlist.masters.items() if FLOP.match(master)]
+    plain = [name for name in flops if not netlist.masters[name].startswith("SDFH")]
+    report.check("scan flops", not plain and flops,
+                 f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
+
+    domain = {}
+    for name in flops:
+        source = netlist.source(name, "CLK", True)
+        domain[name] = source[1] if source and source[0] == "PIN" and source[1] in CLOCK_PORTS else None
+    unclocked = [name for name in flops if domain[name] is None]
+    report.check("flop clock domains", not unclocked, f"{len(unclocked)} flops reach no clock port {unclocked[:3]}")
+
+    enables = [name for name in flops if netlist.masters[name].startswith("SDFH")
+               and netlist.source(name, "SE", False) != ("PIN", "scan_en")]
+    report.check("scan enable", not enables, f"{len(enables)} scan flops not on scan_en {enables[:3]}")
+
+    def first_stage(name):
+        source = netlist.source(name, "D", False)
+        if source is None:
+            return False
+        if source[0] == "PIN":
+            return True
+        return source[0] in domain and domain[source[0]] != domain[name]
+
+    problems = []
+    stitched = set()
+    lengths = []
+    for index in range(CHAIN_COUNT):
+        port_net = next((net for net, connections in design["nets"].items()
+                         if ("PIN", f"scan_in[{index}]") in connections), None)
+        if port_net is None:
+            problems.append(f"scan_in[{index}] drives nothing")
+            continue
+        chain = []
+        net = port_net
+        while True:
+            targets = netlist.reach(net)
+            if len(targets) != 1:
+                problems.append(f"chain {index} forks or stops after {len(chain)} flops: {targets[:3]}")
+                break
+            inst, pin = targets[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends on {pin}")
+                break
+            if inst in stitched or inst in chain:
+                problems.append(f"chain {index} meets {inst} twice")
+                break
+            chain.append(inst)
+            net = netlist.pin_net.get((inst, "QN"))
+        stitched.update(chain)
+        lengths.append(len(chain))
+        domains = {domain.get(name) for name in chain}
+        if len(domains) != 1:
+            problems.append(f"chain {index} crosses domains {sorted(map(str, domains))}")
+        elif plan.get(index) not in domains:
+            problems.append(f"chain {index} is in {domains.pop()}, the SDC times its ports on {plan.get(index)}")
+        if len(chain) > CHAIN_LIMIT:
+            problems.append(f"chain {index} has {len(chain)} flops")
+        if chain and first_stage(chain[-1]):
+            problems.append(f"chain {index} ends on synchroniser first stage {chain[-1]}")
+    missing = [name for name in flops if name not in stitched]
+    if missing:
+        problems.append(f"{len(missing)} flops on no chain {missing[:3]}")
+    detail = (f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+              f"{len(stitched)} flops") if not problems else "; ".join(problems[:6])
+    report.check("scan chains", not problems, detail)
+
+
+# ROUTING LAYERS
+def check_layers(report, design, flow_file):
+    with open(flow_file) as handle:
+        text = handle.read()
+    settings = re.findall(r"^\s*set_routing_layers\s+-signal\s+(\S+)", text, re.M)
+    if len(settings) != 1:
+        report.check("signal layers", False, f"{len(settings)} set_routing_layers -signal lines in {flow_file}")
+        return
+    value = settings[0]
+    if value.startswith("$"):
+        assigned = re.findall(rf"^\s*set {re.escape(value[1:])} (\S+)", text, re.M)
+        if len(assigned) != 1:
+            report.check("signal layers", False, f"{value} is not set once in {flow_file}")
+            return
+        value = assigned[0]
+    match = re.fullmatch(r"M(\d+)-M(\d+)", value)
+    top = int(match.group(2)) if match else None
+    high_pins = [name for name, pin in design["pins"].items()
+                 if pin["use"] not in ("POWER", "GROUND") and pin["layer"]
+                 and int(pin["layer"][1:]) > TOP_SIGNAL_LAYER]
+    high_wires = [layer for layer in design["wire_layers"] if int(layer[1:]) > TOP_SIGNAL_LAYER]
+    ok = match is not None and int(match.group(1)) >= 1 and top <= TOP_SIGNAL_LAYER and not high_pins and not high_wires
+    report.check("signal layers", ok, f"flow routes signals on {value}; {len(high_pins)} pins and "
+                 f"{len(high_wires)} wire layers above M{TOP_SIGNAL_LAYER}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the placed layout to the floorplan and scan targets.")
+    parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--platform", required=True, help="ASAP7 platform folder with lef/")
+    parser.add_argument("--sdc", required=True, help="SDC that names each chain's clock")
+    parser.add_argument("--flow", required=True, help="flow script that sets the routing layers")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+        lefs += [os.path.join(args.platform, "lef", name) for name in ("fakeram7_256x256.lef", "fakeram_256x64.lef")]
+        cells = read_lef(lefs)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        shape = outline(placed)
+        check_outline(report, shape)
+        check_utilization(report, floorplan, placed, cells, shape)
+        check_keepouts(report, placed, cells, shape)
+        check_pins(report, placed, shape)
+        check_macros(report, placed, cells)
+        check_scan(report, placed, cells, read_scan_plan(args.sdc))
+        check_layers(report, placed, args.flow)
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        report.check("layout check ran", False, f"{type(error).__name__}: {error}")
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,30 @@
+# TOOLS AND STAGES
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+CONFIG  := signoff/rob_rx.toml
+CI_DIR  := build/ci
+
+.DEFAULT_GOAL := test
+
+# CONTINUOUS INTEGRATION
+# Function checks on the sources, the layout through placement, the equivalence
+# of the placed netlist with the RTL, the early sign-off on the placed DEF and
+# the floorplan and scan targets.
+.PHONY: test function early equiv-place constraints-place
+test: function place constraints-place equiv-place early check-layout
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+constraints-place: place
+	$(MAKE) check-constraints NETLIST=$(PNR_DIR)/place.v SDC=constraints/func.sdc CONSTRAINT_LOG=$(CI_DIR)/constraints_func.log
+	$(MAKE) check-constraints NETLIST=$(PNR_DIR)/place.v SDC=constraints/shift.sdc CONSTRAINT_LOG=$(CI_DIR)/constraints_shift.log
+
+equiv-place: place
+	$(MAKE) equiv NETLIST=$(PNR_DIR)/place.v EQUIV_NAME=place
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early

@@ -1,6 +1,7 @@
 # TOOLS AND STAGES
 include tools/tools.mk
 include flow/flow.mk
+include flow/sim.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff

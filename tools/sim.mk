@@ -7,6 +7,5 @@ SIM_GATES    = -nospecify
 SIM_FILES    = -f
 SIM_INCLUDE  = -I
 SIM_DEFINE   = -D
-SIM_PARAM    = -G
 SIM_SEED     = --seed
 SIM_TOP      = --top

@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/sim.mk
+include flow/reports.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff

@@ -27,6 +27,14 @@ estimate_parasitics -placement
 repair_design
 puts "place: repair [elapsed $start] s"
 
+# SETUP REPAIR
+# Sizing and buffering against the ideal clock, so that the slack read here
+# is what the placed netlist can reach. Hold waits for the clock tree.
+set start [clock milliseconds]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+puts "place: setup repair [elapsed $start] s"
+
 # DETAILED PLACEMENT
 set start [clock milliseconds]
 detailed_placement

@@ -292,14 +292,25 @@ module elastic_buffer #(
     end
   end
 
-  assign head_rewritten = skid_rewritten[read_slot];
+  // read_slot never reaches 3, which reads entry 0 here so that no index passes the end.
+  always_comb begin
+    case (read_slot)
+      2'd1: head_rewritten = skid_rewritten[1];
+      2'd2: head_rewritten = skid_rewritten[2];
+      default: head_rewritten = skid_rewritten[0];
+    endcase
+  end
 
   always_comb begin
     rd_data = '0;
     for (int j = 0; j < SKID; j++) begin
       rd_data[65:0] = rd_data[65:0] | (skid[j][65:0] & {66{skid_read[j]}});
     end
-    rd_data[66] = skid[read_slot][66];
+    case (read_slot)
+      2'd1: rd_data[66] = skid[1][66];
+      2'd2: rd_data[66] = skid[2][66];
+      default: rd_data[66] = skid[0][66];
+    endcase
   end
 
   assign rd_valid = skid_ready & ~head_rewritten & ~rd_reset;

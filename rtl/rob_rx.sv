@@ -1,6 +1,6 @@
 // Reorder-tolerant receive stage of one fabric port: four lanes, two links, reorder store and registers.
 module rob_rx #(
-  parameter int EB_DEPTH = 8
+  parameter int EB_DEPTH = 10
 ) (
   input  logic          rx_clk0,
   input  logic          rx_clk1,

@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 # DESIGN
 TOP      := rob_rx
-EB_DEPTH ?= 8
+EB_DEPTH ?= 10
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # LIBRARIES

@@ -4,20 +4,22 @@ rob_rx design review
 
 Before design work the plan went to reviewers who had only the requirements
 and the plan. They worked concrete cases through it and reported the faults
-that they could show, each with its failing case. A second review
-of the plan added three cases on the window command. Every fix below is in the
-rob_rx plan and the rob_rx interface notes.
+that they could show, each with its failing case. A second review of the plan
+added three cases on the window command. Every fix below is in the rob_rx
+plan and the rob_rx interface notes.
 
-The status column is filled from runs. A finding stays open until the test or
-run named with it has passed, and one whose test fails is listed as a miss
-with its figure. Nothing named here has run yet.
+The status column comes from the sign-off bench check at commit 796406e
+(EB_DEPTH 10, all 11 runs pass), ``make model`` on the models of commit
+c835fde, record R01, and the first routed pass at EB_DEPTH 8, which is not yet
+recorded in runs/. A finding whose run has not been made stays open, and one
+whose test does not show all that was asked is listed as a miss.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 7 30 23 6
+   :widths: 4 24 6 24 20 22
 
    * - #
      - Failing case
@@ -30,25 +32,29 @@ First review
        blocks of skew, while the ninth write comes at 9.64 ns. Overflow is
        flagged at almost every phase and the skew run loses packets.
      - high
-     - No writer-side test. Overflow is judged on the core side from the
-       synchronized write pointer, and the pop comes at the first edge after
-       the second synchronizer flop. The tolerance is derived from EB_DEPTH
-       and the pipeline, and EB_DEPTH is never below 8.
-     - testbench run skew: four blocks with the phase swept and no loss; five
-       and eight blocks with no corrupted packet
-     - open
+     - No writer-side test. Overflow is judged on the core side. The
+       tolerance, DEPTH - 4 blocks, is derived from the final pipeline, and
+       EB_DEPTH is 10 (record R01), which gives six.
+     - runs skew and skew seed 2 (0 to 4 blocks, phase swept); run overflow
+       (7 and 11 blocks)
+     - Skew runs pass. Overflow run passes: at 7 blocks no overflow and 908
+       of 908 released, at 11 blocks OVERFLOW 0x9. Partial miss: at
+       tolerance + 1 the outcome depends on phase, so overflow is certain to
+       be detected only from DEPTH + 1 blocks. Skews of 5 and 6 blocks are
+       not run at the top level.
    * - R2
      - The accept check ran up to four cycles before the write. A window reset
        in between stores an old packet in the new window, and a duplicate on
        both links one cycle apart passes both checks and is released as
        seq + 16.
      - high
-     - The check is made in the cycle of the macro write, against that cycle's
-       head and bitmap, with a same-cycle write of the slot by the other link
-       counted as present.
-     - Murphi pipeline model; testbench run errors (duplicate on both links 0
-       to 4 cycles apart); testbench run window (reset while a write waits)
-     - open
+     - The check is made in the cycle of the macro write, against that
+       cycle's head and bitmap. Two copies share a group, which takes one
+       write a cycle, so a same-cycle rule is not needed.
+     - pipeline model and its variant with the check at arrival; runs errors
+       (32 duplicate pairs 0 to 3 words apart), window and cases
+     - Fixed. The model finds no error, and the variant stops on a slot
+       overwritten while it holds a packet. The three runs pass.
    * - R3
      - "76 bytes follow the start block" does not fit in nine blocks, so the
        CRC spills into a sixth word and the rate falls to 253 packets per
@@ -56,19 +62,18 @@ First review
      - medium
      - Explicit byte and bit map (header 1 to 8, line 9 to 72, CRC 73 to 76,
        zero 77 to 79) and the CRC steps for the partial first and last words.
-     - CRC known-answer case in tests/cases, checked by the reference model
-       and the testbench; testbench run workload builds its packets from the
-       map
-     - open
+     - known-answer case in tests/cases; the reference model's self-test;
+       run cases
+     - Fixed. The case and the self-test pass in ``make model``, and run
+       cases passes. The workload reaches 303.0 packets per 1,000 cycles.
    * - R4
      - A read-data register in the channel adds a cycle, so four credits drain
        four packets in five cycles and the latency reaches 8 with no reserve.
      - medium
      - Macro data goes through the group mux straight into a FIFO entry, and
        the FIFO has one entry per cycle of the pick-to-credit loop (five).
-     - testbench run workload: drain at least 950; testbench run latency: at
-       most 8 cycles
-     - open
+     - run workload (drain at least 950), run latency (at most 8 cycles)
+     - Fixed. Drain 996.1 per 1,000 cycles, latency 6 cycles.
    * - R5
      - With ``scan_en`` at 1 by case analysis, clock gates pass no edge in the
        flow's timer. About 6,800 gated flops are untimed in shift, and hold
@@ -76,20 +81,22 @@ First review
      - medium
      - The flow's own SDC leaves ``scan_en`` free. Only the sign-off modes use
        case analysis.
-     - sign-off run in mode shift at the fast corner, hold clean; CI fails on
-       an unconstrained endpoint in either mode
-     - open
+     - sign-off timing in mode shift at the fast corner, hold clean
+     - Open. The flow's SDC leaves ``scan_en`` free, but sign-off in mode
+       shift has not been run.
    * - R6
      - One bit error on a marker drops deskew for a whole marker period, and
        the only recovery discards up to 15 good packets per context.
      - medium
      - A marker word is removed when either lane shows a marker, a lone marker
        is counted, and deskew is lost only on two lone markers in a row or an
-       overflow. The window reset keeps stored packets inside the new window.
-     - testbench run errors (corrupted marker on one lane, no loss);
-       testbench run window (CRC-dropped packet skipped, packets behind it
-       released in order)
-     - open
+       overflow. A block within 2 bits of the marker leaves the descrambler
+       alone. The window reset keeps stored packets inside the new window.
+     - run errors (a marker with one bit flipped on one lane, traffic
+       running); run window (skip over a CRC-dropped sequence)
+     - Fixed. One lone marker per link, no drop and no deskew loss. The
+       skip releases the packets behind it in order. The near-marker rule
+       was also exercised in the lane's own bench during development.
    * - R7
      - The macro Liberty is a typical view only. With a 10% derate their hold
        becomes 55 ps, and about 1,200 macro inputs would need hold buffer
@@ -97,30 +104,32 @@ First review
      - low
      - 10% derate on the macros, and their clock pins about 50 ps early on the
        register tree. Figures on these views are marked as estimates.
-     - sign-off timing checks; the project's skew script shows the macro
-       offset and the register skew within 80 ps
-     - open
+     - the derate in the SDC; the project's skew report; sign-off timing
+     - Open. The derate is in the SDC. On the first routed pass the SRAM
+       clock pins are 51 to 65 ps early and ``core_clk`` skew is 34.7 ps.
+       Sign-off timing at EB_DEPTH 10 has not been run.
    * - R8
      - At 1 ps resolution every lane half period rounds to 602 ps, so every
        lane runs 586 ppm fast and the +/-200 ppm run is never made.
      - medium
      - Exact mean periods, ``cfg_clk`` derived from ``core_clk``, and every
        period measured by the testbench.
-     - testbench run clocks, seen to fail once on a wrong period
-     - open
+     - the period check at the end of every run
+     - Fixed. Every run passes the check, which was seen to fail once on a
+       1 ps half-period error.
 
-The first review also worked through the area (about 53% over the L), the
-macro columns, the release loop (780 to 880 ps in LVT), ``out_data`` (about
-310 ps of 443), ``out_ready`` (about 270 ps), the lane and AXI inputs, pins per
-edge, routing over the left column and IR drop, and found that they close.
-These are estimates by reading, for the first runs to confirm.
+The first review also found by reading that the area, macro columns, release
+loop, port paths, pins per edge, routing over the left column and IR drop
+close. Placement at EB_DEPTH 10 gives a worst slack of +36.9 ps on
+``core_clk`` and +177.7 ps on ``cfg_clk`` at the slow corner with ideal
+clocks (record R01). The rest waits for the routed design at EB_DEPTH 10.
 
 Second review: window command
 =============================
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 7 30 23 6
+   :widths: 4 24 6 24 20 22
 
    * - #
      - Failing case
@@ -134,12 +143,13 @@ Second review: window command
        against head 5. In the new window slot 5 stands for 21, so the real 21
        is dropped as a duplicate and 5 is released in its place.
      - high
-     - A window reset acts only in a cycle with no write and no pick for its
-       context, and waits for one. A waiting write is then checked against the
-       new head.
-     - testbench run window (late packet in the cycle of the reset); Murphi
-       pipeline model
-     - open
+     - The store holds the context's picks and lets the reset act only in a
+       cycle with no write attempt for the context. A waiting write is then
+       checked against the new head.
+     - pipeline model variant without the wait; run window (late packet
+       swept across the skip at 14 timings)
+     - Fixed. The variant stops on a stored packet outside its own slot, and
+       the window run passes with both outcomes reached.
    * - W2
      - Head 5, and software writes new head 6 to skip a lost 5. Packet 5
        arrives and 5 to 8 are released before the command acts. The head goes
@@ -149,8 +159,11 @@ Second review: window command
      - The command carries the expected head and applies only if the head
        equals it, unless its force bit is set. WINDOW_STATUS reports applied
        or not applied.
-     - testbench run window (expected head met and missed, force)
-     - open
+     - messages model variant without the check; runs registers and window
+       (expected head met and missed, force, the skip raced by the late
+       packet)
+     - Fixed. The variant stops on the head moving backwards, and the runs
+       pass.
    * - W3
      - The core acts on a command, then a core reset clears the acknowledge
        and every head before the register side sees it. The request is still
@@ -160,6 +173,8 @@ Second review: window command
      - A core reset cancels a pending command in the register block (result
        "cancelled"), and new commands are refused with SLVERR while the core
        is in reset.
-     - testbench run resets (core reset during a window command); testbench
-       run registers (command during a core reset)
-     - open
+     - messages model variant without the cancel; run resets (core reset in
+       each cycle of a window command)
+     - Fixed. The variant stops on a command acting twice. The resets run
+       passes, with 6 of 12 core resets meeting a pending command, which was
+       cancelled.

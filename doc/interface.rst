@@ -6,7 +6,7 @@ rob_rx has four groups of ports: the lanes from the PHY on the west edge, the
 packet output to the memory controller on the east edge, the AXI4-Lite
 register target on the north edge, and the clocks, resets and scan ports. The
 line code, frame and store rules behind these ports are in the rob_rx plan.
-The top has one parameter, EB_DEPTH (default 8, legal 6 to 12).
+The top has one parameter, EB_DEPTH (default 10, legal 6 to 12).
 
 Ports
 =====
@@ -61,8 +61,10 @@ Lanes
 Each ``rx_dataN`` carries 64 bits of one lane per ``rx_clkN`` cycle, bit 0
 first, with no word alignment to the 66-bit blocks. The two lanes of a link
 must have the same mean frequency, and the skew between them must be within
-four blocks (the specification's, at EB_DEPTH 8). Lane data is ignored while
-the lane is in reset and until it has locked.
+EB_DEPTH - 4 blocks, which is six at the default depth (the specification
+asks for four). Beyond that the rob_rx plan (Elastic buffer, Skew tolerance)
+says what happens. Lane data is ignored while the lane is in reset and until
+it has locked.
 
 Packet output
 =============
@@ -73,13 +75,14 @@ rules on ``core_clk``:
 * A packet is transferred at a rising edge at which both ``out_valid`` and
   ``out_ready`` are high. One transfer is one whole packet.
 * Once ``out_valid`` is high it stays high, with ``out_data`` unchanged, until
-  the transfer. Only a core reset takes it low earlier.
-* ``out_valid`` does not wait for ``out_ready``. ``out_ready`` may be low for
-  any number of cycles and may change in any cycle.
+  the transfer. Only a core reset takes it low earlier, from the first cycle
+  in which ``core_reset`` is high.
+* ``out_valid`` does not wait for ``out_ready``, which may be low for any
+  number of cycles and may change in any cycle.
 * For each requester (``out_data[7:0]``) the packets come out in sequence
   order with no gap and no repeat, except where a window command skipped
-  sequences or a core reset set the head back to 0. The order between requesters is free.
-* ``out_valid`` is low while the core is in reset.
+  sequences or a core reset set the head back to 0. The order between
+  requesters is free.
 
 Register target
 ===============
@@ -89,15 +92,16 @@ data, without the protection signals.
 
 * It serves one transaction at a time. The next address is accepted only after
   the previous response has been taken.
-* ``s_axi_awready`` and ``s_axi_wready`` may rise together or apart, and the
-  address and data may be given in either order. A write acts once both have
-  been taken.
+* The write address and data may come in either order. A write acts once both
+  have been taken. When a write and a read are raised together, the write is
+  served first.
 * The response (``s_axi_bvalid`` or ``s_axi_rvalid``) comes within four
   ``cfg_clk`` cycles of the last handshake, and is held until it is taken.
 * Every register is 32 bits at a word-aligned address. An address whose bits
-  1:0 are not zero is treated as unused.
-* A read of an unused address, or of WINDOW_CMD, returns 0 with SLVERR. A write
-  to an unused or read-only address is ignored with SLVERR.
+  1:0 are not zero is unused.
+* SLVERR is returned, with read data 0 and no effect, for a read of an unused
+  address or of WINDOW_CMD, and for a write to an unused or read-only address.
+  WINDOW_CMD has its own refusals (Window command below).
 
 Register map
 ============
@@ -120,94 +124,94 @@ Address             Name           Access  Reset       Fields
 0x120 + 0x40L       ACCEPTED       RO      0           [15:0] packets of link L written to the store, wrapping
 0x124 + 0x40L       LONE_MARKER    RO      0           [15:0] lone markers on link L, saturating
 0x128 + 0x40L       DESKEW_LOST    RO      0           [15:0] deskew losses on link L, saturating
-0x200 + 4C          CONTEXT        RO      0           [11:0] head, [31:16] bitmap
+0x200 + 4C          CONTEXT        RO      0           [11:0] head, [31:16] bitmap by slot
 ==================  =============  ======  ==========  =======================================================
 
 Drop reasons R are 0 crc, 1 sync, 2 start, 3 requester, 4 window, 5 stale, 6
 duplicate and 7 aborted, as defined in the rob_rx plan (Frame, and Store and
 scanner). Every dropped packet is counted once, under one reason, on the link
-that carried it.
+that carried it. A bad-CRC packet is counted as crc whatever its requester.
 
 Status
 ------
 
 * LANE_STATUS[3:0] is each lane's lock, taken through a two-flop synchronizer
   into ``cfg_clk`` with no reset of its own, so it follows the lane within
-  three ``cfg_clk`` cycles, also just after a cfg reset.
-  LANE_STATUS[7:4] is set when the deskew pops a marker of that lane and
-  cleared when the lane loses lock and by a core reset.
-* LINK_STATUS gives, per link, whether it is deskewed, whether lane B's marker
-  led at acquisition, and the skew, as the rob_rx plan defines them (Deskew,
-  Acquisition).
-* An OVERFLOW bit is set by an overflow of that lane's elastic buffer and
-  stays set until a write of 1 to it with ``s_axi_wstrb[0]`` high, or a cfg
-  reset. A core reset does not clear it.
+  three ``cfg_clk`` cycles, also just after a cfg reset. LANE_STATUS[7:4] is
+  set when the deskew pops a marker of that lane and cleared when the lane
+  loses lock and by a core reset.
+* LINK_STATUS gives, per link, whether it is deskewed, and whether lane B
+  leads and the skew, both latched at acquisition. The skew saturates at 7
+  and reads within one block of the true skew.
+* An OVERFLOW bit is set by an overflow of that lane's elastic buffer. The
+  core's one-cycle pulse is stretched to two core cycles so that a
+  ``cfg_clk`` edge sees it. The bit stays set until a write of 1 to it with
+  ``s_axi_wstrb[0]`` high, or a cfg reset. A core reset does not clear it.
 
 Counters
 --------
 
 Counters live in the core domain and are read directly, since ``cfg_clk`` and
 ``core_clk`` are synchronous. A read gives the value in one core cycle during
-the access. Counters clear on a core reset only.
+the access. An accept or a window, stale or duplicate drop is counted one
+core cycle after the write that decided it. Counters clear on a core reset
+only.
 
 Context view
 ------------
 
 CONTEXT gives the head of context C and its arrival bitmap by slot: bit 16 + s
-is set when the packet of sequence head + ((s - head) mod 16) is stored. Head
-and bitmap are taken in the same core cycle.
+is set when the stored packet whose sequence is s modulo 16 lies inside the
+window, that is sequence head + ((s - head) mod 16). Head and bitmap are
+taken in the same core cycle.
 
 Window command
 --------------
 
-A write to WINDOW_CMD starts a window reset of the context in [4:0] (see the
-rob_rx plan, Window reset). The write must enable all four byte strobes.
+A write to WINDOW_CMD starts a window reset of the context in [4:0], with
+the rules of the rob_rx plan (Window reset).
 
 * The write is refused with SLVERR, and has no effect, when a command is busy,
-  when the core is in reset, or when a strobe is low.
-* Otherwise it is accepted with OKAY and WINDOW_STATUS[0] (busy) is set by the
-  time the response is given.
+  when the core is in reset, or when any byte strobe is low.
+* Otherwise it is accepted with OKAY, and WINDOW_STATUS[0] (busy) is set by
+  the time the response is given.
 * When the command has acted, busy falls and WINDOW_STATUS[2:1] gives the
   result: 1 applied, 2 not applied (the head differed from the expected head
   and force was 0). [15:8] gives the number of stored packets discarded, 0
   when not applied.
-* A core reset while busy cancels the command: busy falls, the result is 3
-  (cancelled) and [15:8] is 0. The core reset has set every head to 0, so the
-  command leaves no effect.
+* A core reset while the request is pending cancels it: busy falls, the
+  result is 3 (cancelled) and [15:8] is 0. This holds even when the core had
+  already acted, because the core reset has since set every head to 0.
 * The result 0 means that no command has completed since the last cfg reset.
-* A command acts within 64 core cycles of its write response while the core
-  runs.
+* While the core runs, a command acts within 64 core cycles of its write
+  response.
 
 Resets at the ports
 ===================
 
-Each reset port is asynchronous and must be held low for at least 16 ns. Its
-timing, and what each reset clears, are in the rob_rx plan (Resets). A transfer
-in the cycles before the reset reaches its domain completes normally, and from
-the cycle after the reset has left, every port of the domain takes transfers
-normally.
+Each reset port is asynchronous and must be held low for at least 16 ns. What
+each reset clears, and when the elastic buffers restart, is in the rob_rx plan
+(Resets). A transfer in the cycles before the reset reaches its domain
+completes normally, and from the first cycle after the reset has left, every
+port of the domain takes transfers normally.
 
 Where requests meet
 ===================
 
-The table gives the outcome, or says that the order is free, wherever two
-requests can meet on one address or resource.
-
 =============================================  ==========================================================================
 Case                                           Outcome
 =============================================  ==========================================================================
-both framers want one bank group               One is written first and the other in the group's next free cycle. The
-                                               order is free. Neither waits more than three cycles and no packet is lost.
+both framers want one bank group               Link 0 is written first and link 1 in the group's next free cycle. Neither
+                                               waits more than three cycles and no packet is lost.
 one packet on both links                       Released once. The other copy is dropped as duplicate while the first is
-                                               stored, or as stale once it has been released. Which link's copy is kept,
-                                               and so which link counts the drop, is free.
-window reset and a waiting write               The reset never acts in the cycle in which a write of its context is
-                                               checked. A write that waits across the reset is checked against the new
-                                               head and bitmap.
-window reset and a pick in flight              The picked packet is released. The pick has moved the head first, so a
-                                               command that expected the old head is not applied unless forced.
-window reset and a late packet of its context  The packet is checked entirely under the old head or entirely under the
-                                               new one, never stored under one window and released under the other.
+                                               stored, or as stale once it has been released. Which copy is kept, and so
+                                               which link counts the drop, follows arrival and is free.
+window reset and a waiting or late write       The reset acts only in a cycle with no write attempt for its context. A
+                                               write that waits across it is checked against the new head and bitmap,
+                                               so no packet is stored under one window and released under the other.
+window reset and a pick in flight              A packet picked before the command was taken is released. Its pick moved
+                                               the head, so a command that expected the old head is not applied unless
+                                               forced. Later picks of the context wait until the command has acted.
 window command while one is busy               Refused with SLVERR. The busy command and WINDOW_STATUS are unchanged.
 window command and a core reset                A pending command is cancelled (result 3), and a write during the reset
                                                is refused with SLVERR. No command acts after the core reset.
@@ -218,7 +222,6 @@ register access during a cfg reset             No handshake: the AXI readies and
 register access during a core reset            Served. Counters, LINK_STATUS, LANE_STATUS[7:4] and CONTEXT read 0, and
                                                WINDOW_CMD is refused with SLVERR.
 register access during a lane reset            Served. The lane's lock bit reads 0 within three ``cfg_clk`` cycles.
-read and write in the same cycle               The write is served first, then the read.
 OVERFLOW clear and a new overflow              The bit stays set.
 ``out_ready`` low for long                     ``out_valid`` and ``out_data`` hold. The FIFO fills, picks stop, and the
                                                store goes on accepting every packet inside its window. Packets beyond a

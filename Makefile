@@ -22,6 +22,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
 
 constraints-place: place
+	mkdir -p $(CI_DIR)
 	$(MAKE) check-constraints NETLIST=$(PNR_DIR)/place.v SDC=constraints/func.sdc CONSTRAINT_LOG=$(CI_DIR)/constraints_func.log
 	$(MAKE) check-constraints NETLIST=$(PNR_DIR)/place.v SDC=constraints/shift.sdc CONSTRAINT_LOG=$(CI_DIR)/constraints_shift.log
 

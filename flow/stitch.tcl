@@ -2,6 +2,42 @@ set clock_ports {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk cfg_clk}
 set chain_count 20
 set chain_limit 1000
 
+# Removes a net that nothing reads any more, with the buffers, inverters and
+# tie cells that drive only it, back to the first shared net.
+proc remove_dead_cone {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        return
+      }
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match {BUF*} [[$driver getMaster] getName]] &&
+        ![string match {INV*} [[$driver getMaster] getName]] &&
+        ![string match {TIE*} [[$driver getMaster] getName]]} {
+      return
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -177,20 +213,11 @@ proc stitch_scan_chains {report_file} {
         set net [output_net $inst]
       }
 
-      # The output's tie cell from the netlist goes with the old net.
+      # The netlist drives each scan output from a tie cell through a buffer.
+      # That cone is left with no load, so it is removed down to the tie.
       set old_net [$scan_out getNet]
       $scan_out disconnect
-      if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-          set tie [$iterm getInst]
-          if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-            odb::dbInst_destroy $tie
-          }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-          odb::dbNet_destroy $old_net
-        }
-      }
+      remove_dead_cone $old_net
       $scan_out connect $net
 
       puts $report "$port_index $name [llength $chain] [[lindex $chain 0] getName] [$last getName]"

@@ -2,6 +2,9 @@ include = "signoff/rob_rx.limits.toml"
 design = "design.json"
 patience = 3
 
+# cfg_clk is core_clk divided by two at the chip's clock generator and phase aligned at the pins.
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/syn/rob_rx.v"
 def = "build/pnr/final.def"
@@ -31,3 +34,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[5]", "s_axi_wdata[6]"]
+reason = "bits 6:5 are reserved in every writable register (rob_rx interface notes, Registers)"
+
+# CLOCK DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n*"]
+to = ["u_rx_rst*.stage"]
+reason = "lane resets are asynchronous at the pins and enter three-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst.stage"]
+reason = "the core reset is asynchronous at the pin and enters a three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst.stage"]
+reason = "the register reset is asynchronous at the pin and enters a three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb*.write_gray", "u_eb*.write_locked", "u_eb*.write_flag", "u_eb*.write_ack", "u_eb*.read_request", "u_eb*.read_hold", "u_lane*.locked"]
+reason = "Gray write pointer, lane lock and the buffer's reset handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb*.g_entry[*].stored"]
+reason = "buffer entries are written on the lane clock and read only after the synchronized Gray write pointer shows them written"

@@ -127,7 +127,7 @@ module lane_rx #(
         bad_count <= '0;
       end else begin
         block_count <= block_count + 6'd1;
-        bad_count <= bad_count + 4'(~header_good);
+        bad_count <= bad_count + 4'(!header_good);
       end
     end
   end

@@ -12,14 +12,14 @@ CI_DIR  := build/ci
 .DEFAULT_GOAL := test
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources, the layout through placement, the equivalence
+# Function checks on the sources (with coverage and mutants), the layout through placement, the equivalence
 # of the placed netlist with the RTL, the early sign-off on the placed DEF and
 # the floorplan and scan targets.
 .PHONY: test function early equiv-place constraints-place
 test: function place constraints-place equiv-place early check-layout
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 constraints-place: place
 	mkdir -p $(CI_DIR)

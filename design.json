@@ -106,7 +106,8 @@
       "+test=cases",
       "+test=window",
       "+test=backpressure",
-      "+test=resets"
+      "+test=resets",
+      "+test=store"
     ]
   },
   "spec": "doc/plan.rst",

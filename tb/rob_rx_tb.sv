@@ -545,6 +545,7 @@ module rob_rx_tb;
   int        bad_sync_blocks [4] = '{default: 0};
   int        slip_bits [4] = '{default: 0};
   bit        corrupt_next_marker [4] = '{default: 1'b0};
+  bit [65:0] marker_flip [4] = '{default: '0};         // bits inverted in the next marker
 
   // The late lane gets whole idle blocks and junk bits ahead of its stream,
   // chosen against both lanes' clock phases and the early lane's junk bits, so
@@ -635,6 +636,9 @@ module rob_rx_tb;
           else if (corrupt_next_marker[lane]) begin
             block[10] = ~block[10];
             corrupt_next_marker[lane] = 1'b0;
+          end else if (marker_flip[lane] != '0) begin
+            block ^= marker_flip[lane];
+            marker_flip[lane] = '0;
           end
           if (bad_sync_blocks[lane] > 0) begin
             block[1:0] = 2'b00;
@@ -1041,6 +1045,8 @@ module rob_rx_tb;
   int     released_total = 0;
   int     sent_total = 0;
   longint last_release_edge = 0;
+  longint release_edges [$];                          // filled only while logging
+  bit     log_release_edges = 1'b0;
   bit     checking = 1'b0;
   bit     ready_low = 1'b0;
   int     ready_percent = 100;
@@ -1074,6 +1080,8 @@ module rob_rx_tb;
     int id;
     released_total++;
     last_release_edge = edge_number;
+    if (log_release_edges)
+      release_edges.push_back(edge_number);
     if (requester >= CONTEXTS) begin
       fail($sformatf("released requester %0d out of range", requester));
       return;
@@ -1305,12 +1313,20 @@ module rob_rx_tb;
   endtask
 
   // A core reset loses every stored packet: the senders restart at sequence 0.
+  // It neither sets nor clears an OVERFLOW bit, also while the buffers restart.
   task automatic core_reset_and_recover(real length_ns = RESET_MIN_NS);
+    bit [31:0] overflow_before;
+    bit [31:0] overflow_after;
     stop_traffic();
+    read_register(REG_OVERFLOW, overflow_before);
     pulse_resets(6'b000001, length_ns);
     repeat (RESET_ACT_EDGES) @(posedge core_clk);
     clear_scoreboard();
     wait_deskewed(4.0);
+    read_register(REG_OVERFLOW, overflow_after);
+    if (overflow_after != overflow_before)
+      fail($sformatf("OVERFLOW 0x%08h before a core reset and 0x%08h after it", overflow_before,
+                     overflow_after));
   endtask
 
   // RUN CONFIGURATION
@@ -1363,6 +1379,11 @@ module rob_rx_tb;
         link_skew = '{3.0, -1.0};
         watchdog_us = 40.0;
       end
+      "store": begin
+        lane_ppm = '{-50.0, -50.0, 150.0, 150.0};
+        link_skew = '{-1.0, 2.5};
+        watchdog_us = 60.0;
+      end
       "resets": begin
         lane_ppm = '{200.0, 200.0, -200.0, -200.0};
         link_skew = '{2.0, -1.0};
@@ -1384,6 +1405,7 @@ module rob_rx_tb;
       "window": test_window();
       "backpressure": test_backpressure();
       "resets": test_resets();
+      "store": test_store();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1841,6 +1863,24 @@ module rob_rx_tb;
     repeat (100) @(posedge core_clk);
   endtask
 
+  task automatic wait_markers_both(int count);
+    int target [2];
+    for (int link = 0; link < 2; link++)
+      target[link] = link_markers_sent[link] + count;
+    while (link_markers_sent[0] < target[0] || link_markers_sent[1] < target[1])
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+  endtask
+
+  function automatic bit [65:0] two_payload_bits();
+    int first = random_below(64);
+    int second = (first + 1 + random_below(63)) % 64;
+    bit [65:0] mask = '0;
+    mask[2 + first] = 1'b1;
+    mask[2 + second] = 1'b1;
+    return mask;
+  endfunction
+
   task automatic test_errors();
     int earlier [2][11];
     int delta [2][11];
@@ -1969,6 +2009,50 @@ module rob_rx_tb;
     if (delta[0][COUNT_ACCEPTED] + delta[1][COUNT_ACCEPTED] != 48)
       fail($sformatf("duplicate pairs: %0d accepted, expected 48",
                      delta[0][COUNT_ACCEPTED] + delta[1][COUNT_ACCEPTED]));
+
+    // markers two bits off, one lane at a time, with packets running through
+    // them: each is a lone marker and leaves the descrambler alone, so the
+    // block after it is intact and no packet is lost
+    link_clear_of_markers = '{1'b0, 1'b0};
+    generator_split = 1'b1;
+    read_counters(earlier);
+    generator_on = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int link = 0; link < 2; link++)
+        marker_flip[2 * link + trial % 2] = two_payload_bits();
+      wait_markers_both(1);
+      // a clean marker between two bad ones, or deskew is lost
+      wait_markers_both(1);
+    end
+    stop_traffic();
+    check_all_released("markers two bits off");
+    counters_delta(earlier, delta);
+    $display("errors: markers two bits off: lone %0d and %0d, deskew lost %0d and %0d, released %0d",
+             delta[0][COUNT_LONE_MARKER], delta[1][COUNT_LONE_MARKER], delta[0][COUNT_DESKEW_LOST],
+             delta[1][COUNT_DESKEW_LOST], delta[0][COUNT_ACCEPTED] + delta[1][COUNT_ACCEPTED]);
+    expect_no_drops(delta, "markers two bits off");
+    for (int link = 0; link < 2; link++)
+      if (delta[link][COUNT_LONE_MARKER] != 4 || delta[link][COUNT_DESKEW_LOST] != 0)
+        fail($sformatf("markers two bits off on link %0d: %0d lone markers, %0d deskew losses", link,
+                       delta[link][COUNT_LONE_MARKER], delta[link][COUNT_DESKEW_LOST]));
+
+    // bursts of 15, 12 and 9 bad sync headers on every lane, links idle:
+    // fewer than 16 in any 64-block window, so every lane keeps its lock
+    read_counters(earlier);
+    wait_markers_both(1);
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int lane = 0; lane < 4; lane++)
+        bad_sync_blocks[lane] = 15 - 3 * trial;
+      // more than 64 blocks between bursts, so no window holds two
+      repeat (200) @(posedge core_clk);
+    end
+    read_expect(REG_LANE_STATUS, 32'hFF);
+    counters_delta(earlier, delta);
+    expect_no_drops(delta, "bad sync bursts");
+    for (int link = 0; link < 2; link++)
+      if (delta[link][COUNT_DESKEW_LOST] != 0 || delta[link][COUNT_LONE_MARKER] != 0)
+        fail($sformatf("bad sync bursts under 16: link %0d lost deskew %0d times", link,
+                       delta[link][COUNT_DESKEW_LOST]));
   endtask
 
   // CASES
@@ -2402,6 +2486,110 @@ module rob_rx_tb;
     expect_no_drops(delta, "random out_ready");
   endtask
 
+  // STORE
+  // Each round fills slots head + 1 to head + 15 of every context over one
+  // link while the head is missing, so every copy sent afterwards on the other
+  // link must meet a present slot. The heads then come one context at a time
+  // with out_ready high, and each context's 16 packets must leave at one a
+  // cycle, which needs picks of alternate groups in consecutive cycles.
+  localparam int STORE_DRAIN_SLACK = 3;               // cycles over WINDOW for the first picks
+
+  task automatic test_store();
+    int earlier [2][11];
+    int delta [2][11];
+    int head [CONTEXTS];
+    int slowest = 0;
+
+    bring_up(4.0);
+    for (int round = 0; round < 2; round++) begin
+      int first_link = round;
+      int other_link = 1 - round;
+      int copy_ids [$];
+      int released_before = released_total;
+
+      read_counters(earlier);
+      for (int requester = 0; requester < CONTEXTS; requester++) begin
+        head[requester] = next_sequence[requester];
+        for (int offset = 0; offset < WINDOW; offset++)
+          expected_release[requester].push_back((head[requester] + offset) % 4096);
+        next_sequence[requester] = (head[requester] + WINDOW) % 4096;
+      end
+
+      // first copies
+      for (int offset = 1; offset < WINDOW; offset++)
+        for (int requester = 0; requester < CONTEXTS; requester++)
+          copy_ids.push_back(send_packet(first_link, requester, (head[requester] + offset) % 4096,
+                                         random_below(16), 40'(random64()), random_line(), FAULT_NONE));
+      wait_links_idle();
+
+      // second copies, the same packets on the other link
+      foreach (copy_ids[index]) begin
+        int id = copy_ids[index];
+        void'(send_packet(other_link, int'(packet_header[id][7:0]), int'(packet_header[id][19:8]),
+                          int'(packet_header[id][23:20]), packet_header[id][63:24], packet_line[id],
+                          FAULT_NONE));
+        sent_per_requester[packet_header[id][7:0]]--;
+        sent_total--;
+      end
+      wait_links_idle();
+      wait_quiet(100);
+      if (released_total != released_before)
+        fail($sformatf("store round %0d: %0d packets released with every head missing", round,
+                       released_total - released_before));
+      counters_delta(earlier, delta);
+      $display("store: round %0d, accepted %0d on link %0d, duplicate %0d on link %0d", round,
+               delta[first_link][COUNT_ACCEPTED], first_link, delta[other_link][DROP_DUPLICATE], other_link);
+      if (delta[first_link][COUNT_ACCEPTED] != CONTEXTS * (WINDOW - 1) ||
+          delta[other_link][DROP_DUPLICATE] != CONTEXTS * (WINDOW - 1) ||
+          delta[other_link][COUNT_ACCEPTED] != 0 || delta[first_link][DROP_DUPLICATE] != 0)
+        fail($sformatf("store round %0d: accepted %0d and %0d, duplicate %0d and %0d on links 0 and 1",
+                       round, delta[0][COUNT_ACCEPTED], delta[1][COUNT_ACCEPTED], delta[0][DROP_DUPLICATE],
+                       delta[1][DROP_DUPLICATE]));
+      delta[other_link][DROP_DUPLICATE] = 0;
+      expect_no_drops(delta, $sformatf("store round %0d", round));
+      for (int requester = 0; requester < CONTEXTS; requester++)
+        read_expect(context_address(requester),
+                    {~(16'd1 << (head[requester] % WINDOW)), 4'd0, 12'(head[requester])});
+
+      // each head alone: its context drains back to back
+      for (int requester = 0; requester < CONTEXTS; requester++) begin
+        int released_start = released_total;
+        int waited = 0;
+        longint drain_cycles;
+        ready_low = 1'b1;
+        expected_release[requester].delete();
+        for (int offset = 0; offset < WINDOW; offset++)
+          expected_release[requester].push_back((head[requester] + offset) % 4096);
+        void'(send_packet(requester % 2, requester, head[requester], random_below(16), 40'(random64()),
+                          random_line(), FAULT_NONE));
+        wait_links_idle();
+        release_edges.delete();
+        log_release_edges = 1'b1;
+        @(negedge core_clk);
+        ready_low = 1'b0;
+        while (released_total < released_start + WINDOW && waited < 300) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        log_release_edges = 1'b0;
+        if (release_edges.size() != WINDOW) begin
+          fail($sformatf("store round %0d: context %0d released %0d of %0d packets", round, requester,
+                         release_edges.size(), WINDOW));
+          continue;
+        end
+        drain_cycles = release_edges[WINDOW - 1] - release_edges[0] + 1;
+        if (drain_cycles > slowest)
+          slowest = int'(drain_cycles);
+        if (drain_cycles > WINDOW + STORE_DRAIN_SLACK)
+          fail($sformatf("store round %0d: context %0d took %0d cycles for its %0d packets", round,
+                         requester, drain_cycles, WINDOW));
+      end
+      wait_quiet(100);
+      check_all_released($sformatf("store round %0d", round));
+    end
+    $display("store: one context's %0d packets leave in at most %0d cycles", WINDOW, slowest);
+  endtask
+
   // RESETS
   task automatic check_clean_state(string what);
     int counts [2][11];
@@ -2471,6 +2659,7 @@ module rob_rx_tb;
     wait_links_idle();
     check_clean_state("after a core reset");
     wait_deskewed(4.0);
+    read_expect(REG_OVERFLOW, 0);
     run_traffic(1500, "after a core reset");
 
     // lane 3 reset alone in mid-traffic: link 0 goes on, link 1 recovers
@@ -2575,6 +2764,7 @@ module rob_rx_tb;
         fail("no core reset met a pending window command");
       clear_scoreboard();
       wait_deskewed(4.0);
+      read_expect(REG_OVERFLOW, 0);
     end
 
     // cfg reset in each cycle of a window command write

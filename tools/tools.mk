@@ -44,6 +44,10 @@ $(SYN_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/common.sdc $(SYN_SDC) d
 	$(SYNTH) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(SYN_DIR)/synth.log || true
 
+# CLOCK TREE
+# The router's tree builder spends skew on timing unless this bounds it.
+CTS_ARGS := -max_skew 40
+
 # EQUIVALENCE
 # make equiv NETLIST=path EQUIV_NAME=name proves any netlist of the flow against the RTL. The job runs
 # in the real build folder, since the checker refuses paths through the build link.

@@ -48,6 +48,10 @@ proc load_constraints {} {
   # gates come only from the netlist or from the scan swap.
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL* DHL* DLL*}]
 
+  # Flops stay LVT, as the scan swap makes them. Repair may not trade them
+  # for RVT or SLVT ones.
+  set_dont_use [get_lib_cells {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}]
+
   set_routing_layers -signal $signal_layers
 }
 

@@ -74,12 +74,15 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl
 # The tree, routing and finishing stages time two corners in one session
 # (flow/corners.tcl) and run on eight threads. Each restarts from the database
 # of the stage before it, and runs again when that one's content changes.
+# CTS_ARGS holds options of the tree builder that the router's own make
+# include sets.
 ROUTE_THREADS  := 8
 ROUTE_STAGES   := cts grt route finish
-ROUTE_SETTINGS := threads=$(ROUTE_THREADS) platform=$(PLATFORM_DIR)
+CTS_ARGS       ?=
+ROUTE_SETTINGS := threads=$(ROUTE_THREADS) platform=$(PLATFORM_DIR) cts_args=$(CTS_ARGS)
 
 ROUTE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) \
-  PNR_THREADS=$(ROUTE_THREADS)
+  PNR_THREADS=$(ROUTE_THREADS) CTS_ARGS="$(CTS_ARGS)"
 
 cts_inputs    := $(PNR_DIR)/place.odb
 grt_inputs    := $(PNR_DIR)/cts.odb
@@ -114,3 +117,73 @@ grt: $(PNR_DIR)/grt.odb
 route: $(PNR_DIR)/route.odb
 finish: $(PNR_DIR)/final.odb
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+# GDS
+# KLayout merges the final DEF with the kit's cell layouts. The SRAM macros
+# have no layout in the kit and stay empty cells, which sign-off takes as
+# their LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: gds
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(PNR_DIR)/final.def --top $(TOP) $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*' --out $@.new \
+	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	mv -f $@.new $@
+	tail -1 $(PNR_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# Layout, abstract, netlist, the constraints of both modes and, for each
+# corner, Liberty and SPEF. Each timing view comes from a session of its own
+# corner.
+VIEW_DIR     := build/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_ENV      = $(ROUTE_ENV) VIEW_DIR=$(VIEW_DIR)
+
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).lef \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP).v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW_STEP=lef PNR_CORNERS=slow $(PNR) -no_splash -exit flow/views.tcl \
+	  > $(VIEW_DIR)/lef.log 2>&1 || { tail -20 $(VIEW_DIR)/lef.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%_model.sdc $(VIEW_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/final.odb flow/views.tcl constraints/%.sdc constraints/common.sdc
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=constraints/$*.sdc $(PNR) -no_splash -exit flow/views.tcl \
+	  > $(VIEW_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.odb flow/views.tcl $(VIEW_DIR)/$(TOP)_func_model.sdc
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW_STEP=model PNR_CORNERS=$* $(PNR) -no_splash -exit flow/views.tcl \
+	  > $(VIEW_DIR)/model_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/model_$*.log; exit 1; }
+
+# PICTURE OF THE FINAL LAYOUT
+.PHONY: final-picture
+final-picture: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/final_picture.log; exit 1; }

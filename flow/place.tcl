@@ -41,13 +41,6 @@ detailed_placement
 check_placement
 puts "place: detailed placement [elapsed $start] s"
 
-# ROUTABILITY
-# A trial global route of a copy, for the crowded places only. Routing itself
-# comes in a later stage, so a crowded placement is reported, not stopped.
-if {![check_routability -allow_congestion -report_file $results/place_congestion.rpt]} {
-  puts "place: the trial route overflows, see place_congestion.rpt"
-}
-
 # SUPPLIES
 # Repair adds cells, which join the supply nets here.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -31,3 +31,16 @@ equiv-place: place
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
+
+# SIGN-OFF
+# Rebuilds the layout to GDS with its views, then runs the scan shift through
+# the routed netlist, the four-state reset check, the project's own reports
+# and the sign-off command. Every step runs, and the target fails if any did.
+.PHONY: signoff
+signoff: gds views
+	status=0; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) reset-xcheck || status=1; \
+	$(MAKE) -k own-reports || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	exit $$status

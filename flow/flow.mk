@@ -131,7 +131,7 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 .PHONY: gds
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/gds_merge.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/gds_merge.py
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --def $(PNR_DIR)/final.def --top $(TOP) $(addprefix --lef ,$(GDS_LEFS)) \
 	  $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*' --out $@.new \
@@ -159,9 +159,9 @@ $(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(TOP).v: $(PNR_DIR)/final.v
+$(VIEW_DIR)/$(TOP).v: $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(PNR_DIR)/final.v $@
 
 $(VIEW_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb flow/views.tcl
 	@mkdir -p $(@D)
@@ -182,7 +182,7 @@ $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.odb flow/vi
 .PHONY: final-picture
 final-picture: $(PNR_DIR)/final.png
 
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/final.def \
 	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \

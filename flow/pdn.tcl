@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4
+# The stacks' default cut arrays put V6 cuts 34 nm apart, under the 45 nm that
+# the kit's deck asks for, so the arrays get the pitch of the widest cut (V8).
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 
 # The M8 straps join the M9 ones only, as a grid of their own (in the core
 # grid the tool takes them for the rails' first strap layer). Every rail stack
@@ -45,7 +47,7 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # The SRAM supply pins are M4 stripes across the whole macro. The M9 straps
 # over it reach them by stacks.
 define_pdn_grid -name macros -macro -cells {fakeram.*} -halo {2 2 2 2}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 
 pdngen
 

@@ -44,3 +44,11 @@ signoff: gds views
 	$(MAKE) -k own-reports || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
 	exit $$status
+
+# README PICTURE
+# The committed picture of the routed layout is made by this rule.
+doc/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/readme_picture.log; exit 1; }

@@ -100,6 +100,29 @@ synthesized cell area at 54% with the aspect of the planned 232 x 224 um box,
 and makes it taller at the same area when the macro column (84 + 42 + 84 um
 plus halos and rows) does not fit.
 
+The outline was fixed at RTL freeze (commit 7024687), from the synthesized
+netlist of that RTL at EB_DEPTH 10:
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+synthesized standard-cell area         7,039.3 um2
+macro area                             12,576.5 um2
+L area at 54%                          (7,039.3 + 12,576.5) / 0.54 = 36,325 um2
+die bounding box                       223.668 x 222.480 um
+notch (southwest, no rows)             111.834 x 111.240 um
+die L                                  49,761.7 - 12,440.4 = 37,321 um2
+core L (rows, inside the die edge)     36,362.2 um2, utilization 53.9%
+die corners (um)                       (111.834, 0) (111.834, 111.240) (0, 111.240)
+                                       (0, 222.480) (223.668, 222.480) (223.668, 0)
+=====================================  ==========================================
+
+The box at the planned aspect (224 : 232) was too short for a macro column
+(two line macros, a header macro, their 2 um halos and four rows between each
+pair), so the floorplan stage made it as tall as the column needs and solved
+the width for the same core area. The notch is half the box in each
+direction, and the core is the die less a margin of four rows.
+
 Placement
 ---------
 

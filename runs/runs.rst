@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst over the
+clocks at the slow corner (hold at the fast corner), in ps. Area is the
+standard-cell area without taps, fill and macros. The record of each run is
+the file named in the first column.
+
+======================================  =======  ============  =======  =====  =====  ========  =====  ========
+Run                                     Commit   Stage         WNS      TNS    Hold   Overflow  DRC    Area um2
+======================================  =======  ============  =======  =====  =====  ========  =====  ========
+r01 depth 8, electrical repair only     602e7d2  placement     -58.7    -779   n/a    n/a       n/a    8,257
+r01 depth 10, electrical repair only    602e7d2  placement     -2.6     -3.6   n/a    n/a       n/a    8,293
+r01 depth 10, setup repair              b71957a  placement     +36.9    0      n/a    n/a       n/a    n/a
+r02 first routed pass                   f92602e  GDS           +64.8    0      +4.2   0         0      9,403
+======================================  =======  ============  =======  =====  =====  ========  =====  ========

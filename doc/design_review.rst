@@ -9,10 +9,9 @@ added three cases on the window command. Every fix below is in the rob_rx
 plan and the rob_rx interface notes.
 
 The status column comes from the sign-off bench check at commit 796406e
-(EB_DEPTH 10, all 11 runs pass), ``make model`` on the models of commit
-c835fde, record R01, and the first routed pass at EB_DEPTH 8, which is not yet
-recorded in runs/. A finding whose run has not been made stays open, and one
-whose test does not show all that was asked is listed as a miss.
+(EB_DEPTH 10), ``make model`` on the models of commit c835fde, and records
+R01 to R03 in runs/, of which R03 is the whole sign-off run that passed. A
+finding whose test does not show all that was asked is listed as a miss.
 
 First review
 ============
@@ -82,8 +81,8 @@ First review
      - The flow's own SDC leaves ``scan_en`` free. Only the sign-off modes use
        case analysis.
      - sign-off timing in mode shift at the fast corner, hold clean
-     - Open. The flow's SDC leaves ``scan_en`` free, but sign-off in mode
-       shift has not been run.
+     - Fixed. The flow's SDC leaves ``scan_en`` free, and the whole sign-off
+       run (record R03) passes setup and hold in mode shift at SS and FF.
    * - R6
      - One bit error on a marker drops deskew for a whole marker period, and
        the only recovery discards up to 15 good packets per context.
@@ -105,9 +104,10 @@ First review
      - 10% derate on the macros, and their clock pins about 50 ps early on the
        register tree. Figures on these views are marked as estimates.
      - the derate in the SDC; the project's skew report; sign-off timing
-     - Open. The derate is in the SDC. On the first routed pass the SRAM
-       clock pins are 51 to 65 ps early and ``core_clk`` skew is 34.7 ps.
-       Sign-off timing at EB_DEPTH 10 has not been run.
+     - Fixed, as an estimate on the typical macro views. The derate is in
+       the SDC, the SRAM clock pins run 42 to 70 ps ahead of the registers,
+       ``core_clk`` register skew is 27.1 ps, and sign-off timing passes
+       with +8.6 ps of hold (record R03).
    * - R8
      - At 1 ps resolution every lane half period rounds to 602 ps, so every
        lane runs 586 ppm fast and the +/-200 ppm run is never made.
@@ -122,7 +122,7 @@ The first review also found by reading that the area, macro columns, release
 loop, port paths, pins per edge, routing over the left column and IR drop
 close. Placement at EB_DEPTH 10 gives a worst slack of +36.9 ps on
 ``core_clk`` and +177.7 ps on ``cfg_clk`` at the slow corner with ideal
-clocks (record R01). The rest waits for the routed design at EB_DEPTH 10.
+clocks (record R01), and the routed design signs off (record R03).
 
 Second review: window command
 =============================

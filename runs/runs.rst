@@ -13,4 +13,6 @@ r01 depth 8, electrical repair only     602e7d2  placement     -58.7    -779   n
 r01 depth 10, electrical repair only    602e7d2  placement     -2.6     -3.6   n/a    n/a       n/a    8,293
 r01 depth 10, setup repair              b71957a  placement     +36.9    0      n/a    n/a       n/a    n/a
 r02 first routed pass                   f92602e  GDS           +64.8    0      +4.2   0         0      9,403
+r03 whole sign-off, first               ad522e1  sign-off      +71.0    0      +6.5   0         8,814  9,474
+r03 whole sign-off, PASS                a0fe1e8  sign-off      +53.3    0      +8.6   0         0      9,388
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========

@@ -3,6 +3,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/sim.mk
 include flow/reports.mk
+include flow/views.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff

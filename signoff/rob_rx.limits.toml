@@ -104,3 +104,8 @@ min = 950
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 8
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 49762

@@ -44,7 +44,16 @@ signoff: gds views
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) -k own-reports || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) path-report || status=1; \
 	exit $$status
+
+# PATH EXCERPTS
+# The worst setup path of each clock at SS and hold path at FF in both modes,
+# read from the last sign-off run's timing reports for the run records.
+.PHONY: path-report
+path-report:
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/report_paths.py build/signoff/$(TOP)/timing --out $(REPORT_DIR)/paths.rst
 
 # README PICTURE
 # The committed picture of the routed layout is made by this rule.

@@ -86,7 +86,7 @@ $(REPORT_DIR)/floorplan_area.txt: $(FLOORPLAN_LAYOUT) flow/reports/area.tcl
 
 # REPORTS
 report-gray-buses: $(GRAY_RUNS)
-	$(PYTHON) scripts/report_gray_buses.py --out $(REPORT_DIR)/gray_buses.rpt $^
+	$(PYTHON) scripts/report_gray_buses.py --sdc constraints/common.sdc --out $(REPORT_DIR)/gray_buses.rpt $^
 
 report-clock-trees: $(REPORT_RUNS)
 	$(PYTHON) scripts/report_clock_trees.py --out $(REPORT_DIR)/clock_trees.rpt $^

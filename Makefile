@@ -56,9 +56,11 @@ path-report:
 	$(PYTHON) scripts/report_paths.py build/signoff/$(TOP)/timing --out $(REPORT_DIR)/paths.rst
 
 # README PICTURE
-# The committed picture of the routed layout is made by this rule.
+# The committed picture of the routed layout is made by this rule. The viewer
+# draws standard cells only while a row is a pixel high or more, so the scale
+# is one row (0.27 um) a pixel.
 doc/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/final.def \
-	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.27 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/readme_picture.log; exit 1; }

@@ -23,6 +23,10 @@ set_clock_uncertainty -setup 28 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -setup 36 [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Every pin of every clock path is held to 70 ps at every corner. That is the 60 ps that sign-off
+# allows at clock pins at typical, times 1.18, by which the routed tree's slew grew to the slow corner.
+set_max_transition -clock_path 70 [all_clocks]
+
 # TEST MODE
 # scan_en is held by case analysis in the sign-off modes only. The flow leaves it free so that repair
 # sees shift and functional paths together. With its test pin held at 1, a clock gate passes no edge

@@ -83,6 +83,31 @@ each domain. The SRAM clock pins are taken from the register tree about 50 ps
 early, because their inputs need 55 ps of hold (50 ps derated by 10%) and the
 early clock replaces about 1,200 hold buffer chains.
 
+Every pin of every clock path, from the port through the tree's buffers and
+gates to the clock pins, is held to 70 ps at every corner by
+``set_max_transition -clock_path`` in both modes. We derived the limit at SS
+from the 60 ps that sign-off allows at clock pins at TT:
+
+* The tree buffers (LVT BUFx12, BUFx12f and BUFx16f) reach 60 ps at TT with
+  76, 78 and 94 fF of load, and at those loads give 87.5, 87.3 and 85.0 ps at
+  SS (the kit's Liberty, 40 ps input slew). A slew that the buffer alone sets
+  grows 1.42 to 1.46 times from TT to SS.
+* The wire's share does not grow, because the kit has one set of extraction
+  rules for every corner. On the routed tree of commit 1175d3c the worst tree
+  pin read 72.6 ps at SS and 61.3 ps at TT, and the worst clock pin 50.0 and
+  42.2 ps, a ratio of 1.18.
+* At that ratio 60 ps at TT is 71 ps at SS, so we set 70 ps. A limit of 85 ps,
+  which would hold for slews set by the buffers alone, would let a clock pin
+  like these read 72 ps at TT.
+
+The trees are built to the limit at SS. The tree builder aims its slew at the
+register pins only, so no tree wire may run more than 70 um between two cells.
+Without that bound the gated nets of the framers and the store, whose
+registers line the channel over 150 um, reached 77 ps once routed. The
+clock-slew report reads the slew at every tree pin at each corner and mode
+and fails ``make signoff`` where one is over. The timer's own slew check does not apply a
+``-clock_path`` limit to the tree pins, so that report is the only judge of it.
+
 Floorplan
 =========
 
@@ -91,17 +116,12 @@ Outline and area
 
 The outline is an L. The PHY's lane controller takes the southwest quarter of
 the bounding box, and the lanes enter on the west edge above that notch.
-Utilization is 54%, counted as macro area plus standard cell area over the
-area of the L.
+Utilization is counted as macro area plus standard cell area over the area of
+the core L, and the outline was sized for 54%.
 
 The four ``fakeram7_256x256`` (33.25 x 84 um) and two ``fakeram_256x64``
-(16.72 x 42 um) take 12,576 um2. The floorplan stage solves the die from the
-synthesized cell area at 54% with the aspect of the planned 232 x 224 um box,
-and makes it taller at the same area when the macro column (84 + 42 + 84 um
-plus halos and rows) does not fit.
-
-The outline was fixed at RTL freeze (commit 7024687), from the synthesized
-netlist of that RTL at EB_DEPTH 10:
+(16.72 x 42 um) take 12,576 um2. At RTL freeze (commit 7024687) the outline
+was derived from the synthesized netlist of that RTL at EB_DEPTH 10:
 
 =====================================  ==========================================
 Item                                   Value
@@ -115,13 +135,41 @@ die L                                  49,761.7 - 12,440.4 = 37,321 um2
 core L (rows, inside the die edge)     36,362.2 um2, utilization 53.9%
 die corners (um)                       (111.834, 0) (111.834, 111.240) (0, 111.240)
                                        (0, 222.480) (223.668, 222.480) (223.668, 0)
+channel between the macro columns      18.252 um
+east strip beside the right column     24.922 um
 =====================================  ==========================================
 
 The box at the planned aspect (224 : 232) was too short for a macro column
 (two line macros, a header macro, their 2 um halos and four rows between each
-pair), so the floorplan stage made it as tall as the column needs and solved
-the width for the same core area. The notch is half the box in each
-direction, and the core is the die less a margin of four rows.
+pair), so it was made as tall as the column needs and its width solved for the
+same core area. The notch is half the box in each direction, and the core is
+the die less a margin of four rows.
+
+The channel holds the store's own logic (write registers, group muxes, accept
+check and scanner) and five BUFx2 on every macro input for their hold. The
+store's logic is estimated as its registers' area times the design's ratio of
+cell area to register area (1,247.9 um2). At 54% of the channel's rows, with a
+2 um halo on each side, that gave 18.252 um.
+
+These figures are fixed. The floorplan stage takes the die and notch corners,
+the channel and the macro places as given and places every pin from the
+outline (Pins), so a resynthesis or an ECO moves nothing in the abstract. The
+stage reports the utilization of the netlist it reads against the 54%, and
+stops with an error when the netlist no longer fits:
+
+* Utilization over the L above 57%. From the synthesized netlist to the
+  routed layout of commit 1175d3c the cell area grew 1.334 times (7,039.3 to
+  9,387.9 um2, with scan flops, port buffers, the trees and repair). Global
+  placement packs cells to 65%, so at that growth the routed cells, the taps
+  (151.5 um2) and the macros fill 65% of the L from (0.65 x 36,362.2 - 151.5
+  - 12,576.5) / 1.334 = 8,177 um2 of synthesized cells, which is 57.1% at the
+  floorplan.
+* Channel fill above 65%. The channel's estimate already holds the hold
+  buffers, so it may grow to the placement density before the store's logic
+  is pushed onto the rows beside the macros. The frozen netlist fills 53.8%.
+
+The layout check (``make check-layout``) holds the die corners, the margin,
+the macro places and orientations and the 57% ceiling.
 
 Placement
 ---------
@@ -154,18 +202,49 @@ Placement
 Pins
 ----
 
-=====  ==============================================  =====  ======
-Edge   Ports                                           Count  Layers
-=====  ==============================================  =====  ======
-west   ``rx_clkN``, ``rx_rst_nN``, ``rx_dataN``        264    M4, M6
-north  ``s_axi_*``, ``core_*``, ``cfg_*``, ``scan_*``  151    M5, M7
-east   ``out_valid``, ``out_ready``, ``out_data``      578    M4, M6
-=====  ==============================================  =====  ======
+Every pin has a fixed place, computed from the outline and the pin's place in
+the order of its group, so the abstract does not change with the netlist.
+Along an edge the pins take two layers of one direction in turn, which halves
+the pin density on each layer for the top's router and for the rows behind
+the edge.
 
-The lane pins sit above the notch in lane order, lane 0 at the top, with each
-``rx_clkN`` in the middle of its lane's data pins and ``rx_rst_nN`` beside it.
-The AXI pins sit over the northwest quarter, and the output pins at mid
-height on the east edge, 578 pins over about 160 um on two layers.
+=====  ===================================================  =====  ======  ================
+Edge   Ports                                                Count  Layers  Span (um)
+=====  ===================================================  =====  ======  ================
+west   ``rx_clkN``, ``rx_rst_nN``, ``rx_dataN``             264    M4, M6  113.24 to 220.48
+north  ``scan_*``, ``s_axi_*``, ``cfg_*``, ``core_rst_n``   150    M5, M7  2.00 to 111.83
+north  ``core_clk``                                         1      M7      at 155.29
+east   ``out_data``, ``out_valid``, ``out_ready``           578    M4, M6  31.24 to 191.24
+=====  ===================================================  =====  ======  ================
+
+* West. The lanes face the PHY, which abuts the block there. Above the notch,
+  with 2 um left free at each corner, the edge is cut into four bands of
+  26.81 um, lane 0 at the top. From the top of its band each lane has
+  ``rx_dataN[0]`` to ``[31]``, ``rx_clkN``, ``rx_rst_nN`` and ``rx_dataN[32]``
+  to ``[63]``, one pin every 0.406 um, so the clock is in the middle of its
+  data pins.
+* North. From west to east: ``scan_in``, ``scan_out``, ``scan_en``, the AXI
+  write channels, ``cfg_clk`` and ``cfg_rst_n``, the AXI read channels and
+  ``core_rst_n``, one pin every 0.732 um over the northwest quarter, where
+  the registers are.
+* ``core_clk`` enters over the middle of the channel, close to the centre of
+  its 8,270 registers. From the northwest quarter its root wire ran about
+  120 um, and that wire alone put 74 ps on the first tree buffer at every
+  corner, over the clock-path limit.
+* East. The output bus goes to the memory controller across the die. Its
+  pins lie over 160 um centred at mid height, ``out_data[0]`` at the bottom
+  and the handshake between bits 287 and 288, one pin every 0.277 um and
+  every 0.554 um on one layer. That is 11.5 M4 or 8.6 M6 tracks a pin on each
+  layer, against 3 M4 tracks when the bus stood on M4 alone over 83 um.
+
+M6 and M7 can take pins. Their tracks have a pitch of 0.064 um and the
+least width is 0.032 um, so a pin of 0.032 x 0.070 um meets the least area
+of 0.0021875 um2 (M4 and M5 pins are 0.024 x 0.084 um). The power grid uses
+M1, M2, M8 and M9 only, and its via stacks stand on the rails inside the
+rows, at least 1.08 um from the die edge, so no grid shape comes near a pin.
+
+The layout check holds each edge's two layers, taken in turn, the lane
+bands, the north row and the east span.
 
 Power
 -----

@@ -45,12 +45,19 @@ foreach inst [$block getInsts] {
 # tree under the specification's 350 ps. CTS_ARGS carries the options of the
 # tree builder in use, among them a bound on skew, so that the builder does
 # not spend skew on timing.
+#
+# No tree wire runs more than 70 um between two cells. The builder aims its
+# slew at the register pins only, and without this bound the gated nets of the
+# framers and the store, whose registers line the channel over 150 um, kept
+# one buffer for 175 um of wire and their far ends reached 77 ps once routed.
+# A bound of 60 um made the core tree 319 ps deep before derates and routing,
+# too close to the 350 ps limit.
 set start [clock milliseconds]
 estimate_parasitics -placement
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  {*}$cts_args
+  -distance_between_buffers 70 {*}$cts_args
 puts "cts: tree [elapsed $start] s"
 report_cts -out_file $results/cts_tree.rpt
 
@@ -142,7 +149,10 @@ proc best_tap {taps target x y} {
 
 set start [clock milliseconds]
 set sram_buffers [dict create]
-set sram_driver BUFx4f_ASAP7_75t_L
+# The wire to the macro can be 90 um long. A BUFx4f left its far end at
+# 71 ps at the slow corner, over the clock-path limit, so the driver is as
+# strong as the buffer at the macro.
+set sram_driver BUFx12f_ASAP7_75t_L
 foreach name $macros {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]

@@ -54,51 +54,14 @@ if {[llength $macros] != 6} {
 set store_area [expr {$store_flop_area * $cell_area / $flop_area}]
 
 # OUTLINE
-# The die is an L: a box of the architecture's aspect with the southwest
-# quarter left to the PHY. The core is the die less a margin of four rows, and
-# its area is what the utilization target asks for.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {224.0 / 232.0}]
-set site_width 0.054
+# Frozen with the RTL. The die is an L with the southwest quarter left to the
+# PHY, and the core is the die less a margin of four rows.
+set die_width 223.668
+set die_height 222.480
+set notch_width 111.834
+set notch_height 111.240
 set row_height 0.27
 set margin [expr {4 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# core area = (W - 2m)(aW - 2m) - aW^2/4, solved for the die width W
-set qa [expr {0.75 * $aspect}]
-set qb [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set qc [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-set die_height [expr {$aspect * $die_width}]
-
-# MACRO COLUMNS
-# Each column stacks a line macro, a header macro and a line macro. Between
-# two macros lie their halos and at least four rows, whose rails tie the grid
-# of the west part, the channel and the east strip together, since the power
-# grid's M8 straps stop at the macros. A die too short for that is made
-# taller at the same area.
-foreach inst $macros {
-  set master [$inst getMaster]
-  set size([$master getName]) [list [um [$master getWidth]] [um [$master getHeight]]]
-}
-lassign $size(fakeram7_256x256) line_width line_height
-lassign $size(fakeram_256x64) header_width header_height
-
-# A halo of 2 um on every side keeps rows, and so cells, off the strip along
-# each macro edge where the router drops from the M4 pins to M5.
-set halo 2.0
-set stack_height [expr {2 * $line_height + $header_height + 2 * (2 * $halo + 4 * $row_height)}]
-if {$die_height - 2 * $margin < $stack_height} {
-  set die_height [expr {$stack_height + 2 * $margin}]
-  set core_height [expr {$die_height - 2 * $margin}]
-  set die_width [expr {($core_area + 2 * $margin * $core_height) / ($core_height - $die_height / 4.0)}]
-}
-
-# The notch corner sits on the site and row grid, so every core edge does too.
-set notch_width [expr {ceil($die_width / 2.0 / $site_width) * $site_width}]
-set notch_height [expr {ceil($die_height / 2.0 / $row_height) * $row_height}]
-set die_width [expr {2 * $notch_width}]
-set die_height [expr {2 * $notch_height}]
 
 set die_polygon [list \
   $notch_width 0 $die_width 0 $die_width $die_height \
@@ -114,32 +77,48 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site asap7
 source $platform/openRoad/make_tracks.tcl
 load_constraints
 
-set core_l_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $notch_width * $notch_height}]
-
-# CHANNEL
-# The channel between the columns holds the store's own logic (write
-# registers, group muxes, accept check and scanner) at the target utilization,
-# with room for five buffers on every macro input, and a halo on each side.
-set buffer_area [expr {[um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]] * $row_height}]
-set channel_cells [expr {$store_area + 5 * $macro_inputs * $buffer_area}]
 set core_height [expr {$die_height - 2 * $margin}]
-set channel [expr {$channel_cells / ($utilization * $core_height) + 2 * $halo}]
-set channel [expr {ceil($channel / $site_width) * $site_width}]
+set core_l_area [expr {($die_width - 2 * $margin) * $core_height - $notch_width * $notch_height}]
 
-# The left column stands on the notch's east edge. The strip east of the right
-# column keeps the output FIFO next to the out pins, and needs rows of 14 um or
-# more to get taps.
+# MACRO COLUMNS
+# Frozen with the outline. The left column stands on the notch's east edge and
+# the channel between the columns is 18.252 um wide. A halo of 2 um keeps rows
+# off the strip along each macro edge where the router drops from the M4 pins
+# to M5.
+set channel 18.252
+set halo 2.0
+set line_master [[ord::get_db] findMaster fakeram7_256x256]
+set header_master [[ord::get_db] findMaster fakeram_256x64]
+set line_width [um [$line_master getWidth]]
+set line_height [um [$line_master getHeight]]
+set header_height [um [$header_master getHeight]]
+
 set left_x [expr {$notch_width + $margin}]
 set right_x [expr {$left_x + $line_width + $channel}]
 set east_strip [expr {$die_width - $margin - $right_x - $line_width}]
-if {$east_strip < 14.0 + $halo} {
-  error "east strip of [format %.1f $east_strip] um is too narrow for tapped rows"
-}
-
 set top_y [expr {$die_height - $margin - $line_height}]
 set bottom_y $margin
 set middle_y [expr {($die_height - $header_height) / 2.0}]
 
+# FIT
+# The outline no longer moves with the netlist, so a netlist that has grown
+# past the ceilings stops here rather than in placement or repair.
+set utilization_ceiling 57.0
+set channel_ceiling 65.0
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]
+set buffer_area [expr {[um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]] * $row_height}]
+set channel_cells [expr {$store_area + 5 * $macro_inputs * $buffer_area}]
+set channel_fill [expr {100.0 * $channel_cells / (($channel - 2 * $halo) * $core_height)}]
+if {$utilization > $utilization_ceiling} {
+  error [format "floorplan: utilization %.1f %% over the ceiling of %.1f %%, the netlist no longer fits the outline" \
+    $utilization $utilization_ceiling]
+}
+if {$channel_fill > $channel_ceiling} {
+  error [format "floorplan: channel fill %.1f %% over the ceiling of %.1f %%, the store no longer fits the channel" \
+    $channel_fill $channel_ceiling]
+}
+
+# MACROS
 # Group 0 line macros face each other at the top, group 1 at the bottom, the
 # headers in the middle. The left column is mirrored so that its pins, all on
 # the left edge of the macro, face the channel too, and its narrower header
@@ -163,56 +142,98 @@ foreach {role column row} $slots {
 }
 
 # PINS
-# Lane pins stand on the west edge above the notch, lane 0 at the top, each
-# lane in its own band with its clock in the middle of its data pins.
-set pin_gap 2.0
-set lane_band [expr {($die_height - $notch_height - 2 * $pin_gap) / 4.0}]
-for {set lane 0} {$lane < 4} {incr lane} {
+# Every pin has a fixed place on its edge, from the outline and the order of
+# its group, so the abstract stays the same whatever the netlist. Neighbours
+# alternate between two layers of the same direction.
+proc bits {name width} {
   set names {}
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend names "rx_data${lane}\[$bit\]"
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
   }
-  lappend names rx_clk$lane rx_rst_n$lane
-  for {set bit 32} {$bit < 64} {incr bit} {
-    lappend names "rx_data${lane}\[$bit\]"
-  }
-  set band_top [expr {$die_height - $pin_gap - $lane * $lane_band}]
-  set step [expr {$lane_band / [llength $names]}]
+  return $names
+}
+
+proc place_pin_row {names edge start end layers} {
+  global die_width die_height
+  set step [expr {double($end - $start) / [llength $names]}]
   set index 0
   foreach name $names {
-    set y [expr {$band_top - ($index + 0.5) * $step}]
-    place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+    set along [expr {$start + ($index + 0.5) * $step}]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list $die_width $along] }
+      north { set location [list $along $die_height] }
+    }
+    place_pin -pin_name $name -layer [lindex $layers [expr {$index % 2}]] -location $location \
+      -force_to_die_boundary
     incr index
   }
 }
 
-# Registers, clocks, resets and scan come in from the north.
-set north_ports [get_ports {s_axi_* core_clk cfg_clk core_rst_n cfg_rst_n scan_*}]
-set_io_pin_constraint -pin_names $north_ports -region top:*
+# Lanes on the west edge above the notch, lane 0 at the top, each in a band
+# of its own with its clock and reset in the middle of its data pins.
+set corner_gap 2.0
+set lane_band [expr {($die_height - $notch_height - 2 * $corner_gap) / 4.0}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set data [bits rx_data$lane 64]
+  set names [concat [lrange $data 0 31] rx_clk$lane rx_rst_n$lane [lrange $data 32 63]]
+  set band_top [expr {$die_height - $corner_gap - $lane * $lane_band}]
+  place_pin_row $names west $band_top [expr {$band_top - $lane_band}] {M4 M6}
+}
 
-# The output bus leaves east at mid height, three M4 tracks a pin.
-set out_ports [get_ports out_*]
-set out_span [expr {[llength $out_ports] * 3 * 0.048}]
+# Scan, registers and resets on the north edge over the northwest quarter,
+# west to east.
+set north_names [concat [bits scan_in 20] [bits scan_out 20] scan_en \
+  [bits s_axi_awaddr 12] s_axi_awvalid s_axi_awready \
+  [bits s_axi_wdata 32] [bits s_axi_wstrb 4] s_axi_wvalid s_axi_wready \
+  [bits s_axi_bresp 2] s_axi_bvalid s_axi_bready \
+  cfg_clk cfg_rst_n \
+  [bits s_axi_araddr 12] s_axi_arvalid s_axi_arready \
+  [bits s_axi_rdata 32] [bits s_axi_rresp 2] s_axi_rvalid s_axi_rready \
+  core_rst_n]
+place_pin_row $north_names north $corner_gap $notch_width {M5 M7}
+
+# core_clk enters over the channel, the middle of its registers. From the
+# northwest quarter the root wire ran about 120 um and its slew, which is
+# the wire's and so the same at every corner, went over the clock-path limit.
+set channel_middle [expr {$left_x + $line_width + $channel / 2.0}]
+place_pin -pin_name core_clk -layer M7 -location [list $channel_middle $die_height] -force_to_die_boundary
+
+# The output bus on the east edge over 160 um at mid height, bit 0 at the
+# bottom, with the handshake in the middle.
+set out_span 160.0
+set out_data [bits out_data 576]
+set out_names [concat [lrange $out_data 0 287] out_valid out_ready [lrange $out_data 288 575]]
 set out_low [expr {($die_height - $out_span) / 2.0}]
-set out_high [expr {($die_height + $out_span) / 2.0}]
-set_io_pin_constraint -pin_names $out_ports -region right:${out_low}-${out_high}
+place_pin_row $out_names east $out_low [expr {$out_low + $out_span}] {M4 M6}
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_gap
+set unplaced {}
+foreach term [$block getBTerms] {
+  if {[llength [$term getBPins]] == 0} {
+    lappend unplaced [$term getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: [llength $unplaced] ports have no place on an edge, the first [lindex $unplaced 0]"
+}
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
 # REPORT
+set utilization_target $::env(CORE_UTILIZATION)
 set report [open $results/floorplan.rpt w]
 puts $report [format "die box           %.3f x %.3f um" $die_width $die_height]
 puts $report [format "notch             %.3f x %.3f um" $notch_width $notch_height]
 puts $report [format "core L area       %.1f um2" $core_l_area]
 puts $report [format "cell area         %.1f um2" $cell_area]
 puts $report [format "macro area        %.1f um2" $macro_area]
-puts $report [format "utilization       %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+puts $report [format "utilization       %.1f %% (target %s %%, ceiling %.1f %%)" \
+  $utilization $utilization_target $utilization_ceiling]
 puts $report [format "store cell area   %.1f um2" $store_area]
 puts $report [format "channel           %.3f um" $channel]
+puts $report [format "channel fill      %.1f %% (ceiling %.1f %%)" $channel_fill $channel_ceiling]
 puts $report [format "east strip        %.3f um" $east_strip]
 puts $report [format "halo              %.3f um" $halo]
 close $report

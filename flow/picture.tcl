@@ -7,7 +7,43 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only: the power straps would hide the placement.
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_PNG)
+# MACRO NAMES
+# Short names as in the placement sketch, written over each macro.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_labels {}
+foreach {role label} {
+  g0_line_lo A0 g0_line_hi B0 g0_header H0 g1_header H1 g1_line_lo A1 g1_line_hi B1
+} {
+  set inst [$block findInst u_store.$role.u_ram]
+  if {$inst eq "NULL"} {
+    error "picture: no macro u_store.$role.u_ram"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend macro_labels $label $x $y
+}
+
+# VIEW
+# Labels need the window, so the image is drawn in it and the window closes
+# once the image is saved. Routing, supplies, fill and taps are left out, so
+# that cells, macros and the pins on the edges show.
+gui::show {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Routing/Segments" visible false
+  gui::set_display_controls "Shape Types/Routing/Vias" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  foreach {label x y} $macro_labels {
+    add_label -position [list $x $y] -anchor center -size 28 -color white $label
+  }
+  gui::fit
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+} false
+
+if {![file exists $::env(PICTURE_PNG)]} {
+  error "picture: no image written to $::env(PICTURE_PNG)"
+}

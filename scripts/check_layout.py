@@ -3,15 +3,32 @@ import argparse
 import glob
 import os
 import re
-import statistics
 import sys
 from collections import defaultdict, deque
 
 # TARGETS
+# The outline, the macro places and the channel were frozen with the RTL.
+DIE_CORNERS = [(111.834, 0.0), (111.834, 111.240), (0.0, 111.240), (0.0, 222.480), (223.668, 222.480), (223.668, 0.0)]
+MARGIN = 1.08                  # four rows from the die edge to the core
+MACRO_PLACES = {               # lower left corner of the placed outline, orientation
+    "g0_line_lo": (112.914, 137.424, "FN"),
+    "g0_line_hi": (164.416, 137.424, "N"),
+    "g0_header": (129.444, 90.240, "FN"),
+    "g1_header": (164.416, 90.240, "N"),
+    "g1_line_lo": (112.914, 1.104, "FN"),
+    "g1_line_hi": (164.416, 1.104, "N"),
+}
+GRID = 0.001
 FLOORPLAN_UTILIZATION = 54.0   # percent of the core L, synthesized cells and macros
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_CEILING = 57.0
 PLACED_UTILIZATION_MAX = 65.0  # all placed cells, taps and macros
-NOTCH_SHARE = (0.45, 0.55)     # notch size over the bounding box, in x and in y
+
+# Pins: two layers an edge, neighbours on alternate layers.
+PIN_LAYERS = {"west": {"M4", "M6"}, "north": {"M5", "M7"}, "east": {"M4", "M6"}}
+CORNER_GAP = 2.0               # free edge at each corner of the lane bands and the north row
+LANE_COUNT = 4
+OUT_SPAN = 160.0               # out pins, centred at mid height
+PIN_TOLERANCE = 0.05           # snapping of a pin to its track
 CHAIN_COUNT = 20
 CHAIN_LIMIT = 1000
 TOP_SIGNAL_LAYER = 7
@@ -173,14 +190,18 @@ class Report:
             self.failed += 1
 
 
-def check_outline(report, shape):
+def check_outline(report, design, shape):
     width = shape["x1"] - shape["x0"]
     height = shape["y1"] - shape["y0"]
-    share_x = (shape["notch_x"] - shape["x0"]) / width
-    share_y = (shape["notch_y"] - shape["y0"]) / height
-    ok = NOTCH_SHARE[0] <= share_x <= NOTCH_SHARE[1] and NOTCH_SHARE[0] <= share_y <= NOTCH_SHARE[1]
-    report.check("outline", ok, f"L of {width:.2f} x {height:.2f} um, notch {share_x:.1%} x {share_y:.1%} "
-                 f"of the box in the southwest, core L {shape['core_area']:.0f} um2")
+    corners = design["die"]
+    moved = len(corners) != len(DIE_CORNERS) or any(
+        abs(x - fx) > GRID or abs(y - fy) > GRID for (x, y), (fx, fy) in zip(sorted(corners), sorted(DIE_CORNERS)))
+    margin_ok = abs(shape["margin"] - MARGIN) <= GRID
+    report.check("outline", not moved and margin_ok,
+                 f"L of {width:.3f} x {height:.3f} um with the notch {shape['notch_x']:.3f} x {shape['notch_y']:.3f} um "
+                 f"in the southwest, box {width * height:.1f} um2, margin {shape['margin']:.3f} um, core L "
+                 f"{shape['core_area']:.1f} um2" + ("" if not moved else f"; die {corners} is not the frozen "
+                                                   f"{DIE_CORNERS}"))
 
 
 def cell_areas(design, cells, with_taps):
@@ -197,9 +218,8 @@ def cell_areas(design, cells, with_taps):
 
 def check_utilization(report, floorplan, placed, cells, shape):
     synthesized = 100.0 * cell_areas(floorplan, cells, False) / shape["core_area"]
-    report.check("utilization at floorplan",
-                 abs(synthesized - FLOORPLAN_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{synthesized:.1f} % of the core L (target {FLOORPLAN_UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
+    report.check("utilization at floorplan", synthesized <= UTILIZATION_CEILING,
+                 f"{synthesized:.1f} % of the core L (target {FLOORPLAN_UTILIZATION}, at most {UTILIZATION_CEILING})")
     final = 100.0 * cell_areas(placed, cells, True) / shape["core_area"]
     report.check("utilization after placement", final <= PLACED_UTILIZATION_MAX,
                  f"{final:.1f} % of the core L with taps and repair (at most {PLACED_UTILIZATION_MAX})")
@@ -253,10 +273,10 @@ def pin_side(pin, shape):
     return side, centre
 
 
-def check_pins(report, design, shape):
+def check_pins(report, design, shape, channel):
     wrong, unplaced = [], []
     lanes = defaultdict(lambda: {"data": [], "clock": None, "reset": None})
-    out_y = []
+    edges = defaultdict(list)
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -264,6 +284,8 @@ def check_pins(report, design, shape):
         if side is None:
             unplaced.append(name)
             continue
+        if side in PIN_LAYERS:
+            edges[side].append((centre, pin["layer"], name))
         lane = LANE_PORTS.match(name)
         if lane:
             number = int(lane.group(2) or lane.group(4) or lane.group(5))
@@ -281,14 +303,31 @@ def check_pins(report, design, shape):
         elif EAST_PORTS.match(name):
             if side != "east":
                 wrong.append(f"{name} on {side}")
-            out_y.append(centre[1])
         else:
             wrong.append(f"{name} has no side in the plan")
     report.check("pins placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
     report.check("pin sides", not wrong, f"{len(wrong)} off their side {wrong[:4]}")
 
+    # Layers: each edge's own two, taken in turn along the edge.
     problems = []
-    for number in range(4):
+    for side, layers in PIN_LAYERS.items():
+        along = 0 if side == "north" else 1
+        pins = sorted(edges[side], key=lambda item: item[0][along])
+        stray = [name for _, layer, name in pins if layer not in layers]
+        if stray:
+            problems.append(f"{side}: {len(stray)} pins off {sorted(layers)}, the first {stray[0]}")
+        repeats = [name for (_, layer, name), (_, before, _) in zip(pins[1:], pins) if layer == before]
+        if side == "north":
+            repeats = [name for name in repeats if name != "core_clk"]
+        if repeats:
+            problems.append(f"{side}: {len(repeats)} pins on the layer of their neighbour, the first {repeats[0]}")
+    report.check("pin layers", not problems, "west and east on M4 and M6, north on M5 and M7, in turn"
+                 if not problems else "; ".join(problems))
+
+    # Lanes: each in its own band above the notch, lane 0 at the top.
+    problems = []
+    band = (shape["y1"] - shape["notch_y"] - 2 * CORNER_GAP) / LANE_COUNT
+    for number in range(LANE_COUNT):
         lane = lanes[number]
         if len(lane["data"]) != 64 or lane["clock"] is None or lane["reset"] is None:
             problems.append(f"lane {number} incomplete")
@@ -296,22 +335,37 @@ def check_pins(report, design, shape):
         above = sum(1 for y in lane["data"] if y > lane["clock"])
         if abs(above - 32) > 1:
             problems.append(f"rx_clk{number} has {above} of 64 data pins above it")
-        if number < 3 and lanes[number + 1]["data"]:
-            if min(lane["data"] + [lane["clock"], lane["reset"]]) <= max(lanes[number + 1]["data"]):
-                problems.append(f"lane {number} not above lane {number + 1}")
-    report.check("lane order", not problems, "lane 0 at the top, each clock among its data pins"
-                 if not problems else "; ".join(problems))
+        top = shape["y1"] - CORNER_GAP - number * band
+        pins = lane["data"] + [lane["clock"], lane["reset"]]
+        if min(pins) < top - band - PIN_TOLERANCE or max(pins) > top + PIN_TOLERANCE:
+            problems.append(f"lane {number} from {min(pins):.2f} to {max(pins):.2f} um, "
+                            f"its band {top - band:.2f} to {top:.2f} um")
+    report.check("lane bands", not problems, f"lane 0 at the top, four bands of {band:.2f} um, each clock among "
+                 "its data pins" if not problems else "; ".join(problems))
 
-    height = shape["y1"] - shape["y0"]
-    middle = shape["y0"] + height / 2
+    # North: over the northwest quarter, with core_clk over the channel.
+    row = [centre[0] for centre, _, name in edges["north"] if name != "core_clk"]
+    clock = [centre[0] for centre, _, name in edges["north"] if name == "core_clk"]
+    ok = (bool(row) and min(row) >= shape["x0"] + CORNER_GAP - PIN_TOLERANCE
+          and max(row) <= shape["notch_x"] + PIN_TOLERANCE
+          and len(clock) == 1 and channel[0] < clock[0] < channel[1])
+    report.check("north pins", ok, f"{len(row)} pins from {min(row, default=0):.2f} to {max(row, default=0):.2f} um, "
+                 f"core_clk at {clock[0] if clock else float('nan'):.2f} um, channel {channel[0]:.2f} to "
+                 f"{channel[1]:.2f} um")
+
+    # East: the output bus over its span, centred at mid height.
+    out_y = [centre[1] for centre, _, _ in edges["east"]]
+    middle = (shape["y0"] + shape["y1"]) / 2
     if out_y:
-        centre = (min(out_y) + max(out_y)) / 2
-        ok = (abs(centre - middle) <= 0.1 * height and min(out_y) >= shape["y0"] + 0.25 * height
-              and max(out_y) <= shape["y0"] + 0.75 * height)
-        detail = f"out pins from {min(out_y):.1f} to {max(out_y):.1f} um, die height {height:.1f} um"
+        span = max(out_y) - min(out_y)
+        step = OUT_SPAN / len(out_y)
+        ok = (abs(span - (OUT_SPAN - step)) <= 2 * PIN_TOLERANCE
+              and abs((min(out_y) + max(out_y)) / 2 - middle) <= PIN_TOLERANCE)
+        detail = (f"{len(out_y)} pins from {min(out_y):.2f} to {max(out_y):.2f} um, {OUT_SPAN:g} um centred at "
+                  f"{middle:.2f} um")
     else:
         ok, detail = False, "no out pins"
-    report.check("out pins at mid height", ok, detail)
+    report.check("out pins", ok, detail)
 
 
 def check_macros(report, design, cells):
@@ -321,40 +375,23 @@ def check_macros(report, design, cells):
             continue
         match = MACRO_NAME.search(name)
         if not match or component["place"] is None:
-            report.check("macros", False, f"unexpected or unplaced macro {name}")
-            return
-        found[f"{match.group(1)}_{match.group(2)}"] = (name, component, box_of(component, cells))
-    if len(found) != 6:
-        report.check("macros", False, f"found {sorted(found)}")
-        return
-    centre_x = statistics.median((box[0] + box[2]) / 2 for _, _, box in found.values())
-    left = {role for role, (_, _, box) in found.items() if (box[0] + box[2]) / 2 < centre_x}
-    right = set(found) - left
+            report.check("macro placement", False, f"unexpected or unplaced macro {name}")
+            return None
+        found[f"{match.group(1)}_{match.group(2)}"] = (component, box_of(component, cells))
+    if sorted(found) != sorted(MACRO_PLACES):
+        report.check("macro placement", False, f"found {sorted(found)}")
+        return None
     problems = []
-    for role, (name, component, box) in found.items():
-        orient = component["place"][2]
-        wanted = "FN" if role in left else "N"
-        if orient != wanted:
-            problems.append(f"{role} is {orient}, wants {wanted}")
-    for group in ("g0", "g1"):
-        pair = {f"{group}_line_lo", f"{group}_line_hi"}
-        if len(pair & left) != 1 or len(pair & right) != 1:
-            problems.append(f"{group} line macros are not one per column")
-    if len({"g0_header", "g1_header"} & left) != 1:
-        problems.append("header macros are not one per column")
-    for column in (left, right):
-        by_height = sorted(column, key=lambda role: found[role][2][1])
-        expected = [by_height[0].startswith("g1_line"), by_height[1].endswith("header"),
-                    by_height[2].startswith("g0_line")]
-        if not all(expected):
-            problems.append(f"column order bottom to top {by_height}")
-    pin_edge_left = max(found[role][2][2] for role in left)
-    pin_edge_right = min(found[role][2][0] for role in right)
-    if pin_edge_left >= pin_edge_right:
-        problems.append("no channel between the columns")
+    for role, (x, y, orient) in MACRO_PLACES.items():
+        component, box = found[role]
+        if abs(box[0] - x) > GRID or abs(box[1] - y) > GRID or component["place"][2] != orient:
+            problems.append(f"{role} at ({box[0]:.3f}, {box[1]:.3f}) {component['place'][2]}, "
+                            f"frozen at ({x:.3f}, {y:.3f}) {orient}")
+    channel = (found["g0_line_lo"][1][2], found["g0_line_hi"][1][0])
     report.check("macro placement", not problems,
-                 f"left column mirrored, right column as drawn, channel {pin_edge_right - pin_edge_left:.1f} um"
+                 f"six macros at their frozen places, channel {channel[1] - channel[0]:.3f} um"
                  if not problems else "; ".join(problems))
+    return channel
 
 
 # SCAN CHAINS
@@ -549,11 +586,13 @@ def main():
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         shape = outline(placed)
-        check_outline(report, shape)
+        check_outline(report, placed, shape)
         check_utilization(report, floorplan, placed, cells, shape)
         check_keepouts(report, placed, cells, shape)
-        check_pins(report, placed, shape)
-        check_macros(report, placed, cells)
+        channel = check_macros(report, placed, cells)
+        if channel is None:
+            raise CheckError("the macros are not at their frozen places, so the pins are not checked")
+        check_pins(report, placed, shape, channel)
         check_scan(report, placed, cells, read_scan_plan(args.sdc))
         check_layers(report, placed, args.flow)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:

@@ -65,16 +65,19 @@ def main():
                  "registers and macros. The table gives the worst pin of the whole tree and the worst clock pin "
                  "of a register or macro.")
     lines.append("")
-    limited = sorted({mode for (mode, _), (found, _) in measured.items() if found})
-    unlimited = [mode for mode in MODES if mode not in limited]
-    if unlimited:
-        subject = (f"The SDC of mode {unlimited[0]} sets" if len(unlimited) == 1
-                   else f"The SDCs of modes {' and '.join(unlimited)} set")
-        lines.append(f"{subject} no set_max_transition -clock_path, so no limit applies to these figures and "
-                     "nothing is judged there.")
+    # Every clock of every mode needs the SDC's limit. A clock without one
+    # cannot be judged, and that fails too.
+    failures = []
+    for (mode, corner), (found, _) in measured.items():
+        unlimited = [clock for clock in CLOCKS if clock not in found]
+        if unlimited and corner == CORNERS[0]:
+            failures.append(f"the SDC of mode {mode} sets no set_max_transition -clock_path on "
+                            f"{', '.join(unlimited)}")
+    if failures:
+        text = "; ".join(failures)
+        lines.append(text[0].upper() + text[1:] + ", so these clocks are not judged there.")
         lines.append("")
 
-    failures = []
     rows = []
     over = []
     for mode in MODES:
@@ -84,7 +87,7 @@ def main():
                 worst = max(pins[clock], key=lambda pin: pin[2])
                 worst_sink = max((pin for pin in pins[clock] if pin[3]), key=lambda pin: pin[2])
                 limit = found.get(clock)
-                result = "no limit"
+                result = "FAIL no limit"
                 if limit is not None:
                     violations = [pin for pin in pins[clock] if pin[2] > limit]
                     result = f"FAIL {len(violations)} pins" if violations else "pass"
@@ -108,16 +111,14 @@ def main():
         lines.append("")
     if failures:
         lines.append("Result: FAIL, " + "; ".join(failures))
-    elif limited:
-        lines.append("Result: every clock-path pin within the SDC's limit")
     else:
-        lines.append("Result: reported only, no SDC limit on clock paths")
+        lines.append("Result: every clock-path pin within the SDC's limit")
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     for row in rows:
-        status = "FAIL" if row[-1].startswith("FAIL") else ("PASS" if row[-1] == "pass" else "INFO")
+        status = "PASS" if row[-1] == "pass" else "FAIL"
         print(f"{status} clock slew {row[0]} in {row[1]} at {row[2]}: worst {row[4]} ps at {row[5]}, "
               f"clock pins {row[6]} ps ({row[-1]})")
     print(f"report written to {arguments.out}")

@@ -37,13 +37,16 @@ early: place
 # Rebuilds the layout to GDS with its views, then runs the scan shift through
 # the routed netlist, the four-state reset check, the project's own reports
 # and the sign-off command. Every step runs, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: gds views
 	status=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) -k own-reports || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) path-report || status=1; \
 	exit $$status
 

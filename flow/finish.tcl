@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

@@ -77,7 +77,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/picture.tcl
 # CTS_ARGS holds options of the tree builder that the router's own make
 # include sets.
 ROUTE_THREADS  := 8
-ROUTE_STAGES   := cts grt route finish
+ROUTE_STAGES   := cts grt route eco finish
 CTS_ARGS       ?=
 ROUTE_SETTINGS := threads=$(ROUTE_THREADS) platform=$(PLATFORM_DIR) cts_args=$(CTS_ARGS)
 
@@ -87,12 +87,14 @@ ROUTE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) \
 cts_inputs    := $(PNR_DIR)/place.odb
 grt_inputs    := $(PNR_DIR)/cts.odb
 route_inputs  := $(PNR_DIR)/grt.odb
-finish_inputs := $(PNR_DIR)/route.odb
+eco_inputs    := $(PNR_DIR)/route.odb
+finish_inputs := $(PNR_DIR)/eco.odb
 
 # The finishing stage writes the final database, DEF and netlist.
 cts_output    := $(PNR_DIR)/cts.odb
 grt_output    := $(PNR_DIR)/grt.odb
 route_output  := $(PNR_DIR)/route.odb
+eco_output    := $(PNR_DIR)/eco.odb
 finish_output := $(PNR_DIR)/final.odb
 
 define route_stage
@@ -111,10 +113,11 @@ $($(1)_output): $(PNR_DIR)/$(1).sums
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(stage))))
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route eco finish
 cts: $(PNR_DIR)/cts.odb
 grt: $(PNR_DIR)/grt.odb
 route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.odb
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 

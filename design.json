@@ -99,8 +99,8 @@
       "+test=workload",
       "+test=latency",
       "+test=registers",
-      "+test=skew",
-      "+test=skew +seed=2",
+      "+test=handoff",
+      "+test=tolerance",
       "+test=overflow",
       "+test=errors",
       "+test=cases",

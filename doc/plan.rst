@@ -388,13 +388,37 @@ The tolerance is the left column, DEPTH - 4, so the specification's four
 blocks need EB_DEPTH 8 at least. EB_DEPTH 10 came nearest 48,000 placed
 standard cells among depths 8 to 12 (record R01) and gives six blocks.
 
-Above the tolerance and up to DEPTH blocks the outcome depends on the
-lane-to-core phase and on dd. The link either deskews without loss, or
-overflow is flagged and no corrupted packet is released. From DEPTH + 1
-blocks overflow is flagged at every phase. The buffer's own bench at depth 8 (40 random phases per skew,
-run during development and not kept in the repository) saw no overflow up to
-five blocks, overflow in 317 of 480 runs at six and seven, and overflow in
-every run at eight and nine. No bad word came out.
+Above the tolerance a link either runs without loss, or the leading lane
+overflows and every loss is flagged by its OVERFLOW bit or a deskew loss. No
+corrupted or misordered packet is released either way. Which of the two
+happens depends on dd, which is fixed for a pair of lanes, and on the
+lane-to-core phase, which a lane offset of 200 ppm sweeps through a whole
+core period in about 190 ns.
+
+The testbench's overflow run steps each link to 7, 8, 8.5, 8.75, 9, 10 and 11
+blocks with either lane late, at both signs of the offset, and checks every
+step for unflagged loss. We ran it with its own seed and with seeds 1 to 20
+(``+test=overflow +seed=N``), each seed giving new lane phases, at EB_DEPTH 10:
+
+=======================  ==============  =====================  ===================
+Skew (blocks)            Steps per skew  Leading lane overflow  Loss without a flag
+=======================  ==============  =====================  ===================
+7                        84              0                      0
+8                        84              39                     0
+8.5, 8.75, 9, 10 and 11  84              84                     0
+=======================  ==============  =====================  ===================
+
+* At DEPTH - 3 (7) blocks no step overflowed, although the derivation above
+  promises it only for dd under 0.6 ns.
+* At DEPTH - 2 (8) blocks the outcome depends on the phase.
+* From DEPTH - 1.5 (8.5) blocks the leading lane overflowed in every step, and
+  the overflow run checks that it does. The lagging lane never overflowed.
+
+The sweep relies on the lane offset to reach the worst phase within a step.
+Lanes close to the nominal rate move through the phases slowly, so above the
+tolerance such a link can run for a long time before its first overflow. A
+copy into the skid is never mixed in simulation, so the run also checks that
+no loss shows up as a crc, sync or start drop.
 
 Front-end latency
 -----------------
@@ -751,8 +775,10 @@ Testbench
 The self-checking testbench is written from this specification and the
 interface notes, by someone other than the RTL's author. Clock edges are
 placed at absolute times with femtosecond resolution, ``cfg_clk`` is derived
-from ``core_clk``, and every run ends by measuring each clock's mean period
-and fails when one is more than 1 ppm off its setting.
+from ``core_clk``, and every run measures each clock's mean period and fails
+when one is more than 1 ppm off its setting. A lane clock whose offset changes
+during a run is measured over each stretch of one frequency, and both lanes of
+a link always change together.
 
 ============  ================================================================
 Run           Covers
@@ -765,11 +791,17 @@ latency       uncontended in-order packets at +/-100 ppm
 registers     every register and field, unused and unaligned addresses, a
               partial strobe on WINDOW_CMD, the three AXI write orders, read
               and write raised together
-skew          0 to 4 blocks in six steps, each link deskewing again after a
-              step, the phase swept by the 200 ppm offset, no drop and order
-              kept (run twice, the second with seed 2)
-overflow      tolerance + 1 (7 blocks) and EB_DEPTH + 1 (11 blocks), OVERFLOW
-              kept by a core reset and cleared by a write of ones
+handoff       the hand-off run: each link at +200 ppm and then at -200 ppm,
+              its skew stepped from 0 to 4 blocks either way in whole and
+              half blocks, the phase swept by the offset, all 32 requesters
+              sprayed over both links, and a closing table per requester of
+              packets sent, released and dropped and of releases out of order
+              or corrupted, which must all be clean
+tolerance     5, 5.5 and 6 blocks either way on each link at both signs of
+              the offset, no drop, no flag and order kept
+overflow      7 to 11 blocks either way at both signs of the offset (Skew
+              tolerance), OVERFLOW kept by a core reset and cleared by a
+              write of ones
 errors        corrupted marker on one lane, two lone markers in a row, lock
               loss and a one-bit slip mid-packet, 32 duplicate pairs on both
               links 0 to 3 words apart
@@ -779,16 +811,25 @@ window        a late packet swept across a skip over it (14 timings), a pick
               in flight, a skip over a CRC-dropped sequence, a skip raced by
               the late packet, a second command while one is busy
 backpressure  ``out_ready`` low for long with traffic running, then random
+              at 30% and at 90% with full traffic
 resets        each reset alone in mid-traffic with an access in the first
               cycle after it, all together at 16 ns, lane and core resets
               released across the buffer handshake, a core or cfg reset in
               each cycle of a window command
+store         every context filled to 15 slots over one link, the copies on
+              the other link dropped as duplicate, then each context drained
+              alone at one packet per cycle
+saturation    65,935 bad-CRC packets on link 0 take its crc counter to 0xFFFF
+              and no further, while link 1 takes its accepted counter through
+              the wrap (about 410 us of simulation, so it is an extra bench
+              that is left out of a release)
 ============  ================================================================
 
 The latency run places cycle 0 at edge C4 of the later lane, from the
 sampling edge E0 of the packet's last block (Front-end latency). In the
-sign-off bench check at commit 796406e (EB_DEPTH 10) all 11 runs pass, in
-about 60 s with the build and 9 s of simulation:
+bench check ``signoff run signoff/rob_rx.toml --only design,bench,coverage``
+on this run list (EB_DEPTH 10) all 12 runs pass with 13.6 s of simulation,
+and the runs cover 100% of the RTL's lines and 99.3% of its branches:
 
 ====================================  ======  ========
 Figure                                Limit   Measured
@@ -800,8 +841,13 @@ Figure                                Limit   Measured
 
 * The sustained figure counts releases over 10,000 cycles of steady traffic,
   and the drain figure from the first to the last transfer of 512 packets.
-* Overflow run: at 7 blocks no overflow and 908 of 908 packets released, at
-  11 blocks OVERFLOW 0x9 (lanes 0 and 3, the leading lanes).
+* Hand-off run: 4,558 packets of all 32 requesters sent and released, none
+  dropped, out of order or corrupted.
+* Tolerance run: 3,646 packets sent and released, no OVERFLOW bit, deskew
+  loss or lone marker under traffic.
+* Overflow run: at 7 blocks 379 of 379 packets released on each link in every
+  step. From 8 blocks every step overflowed the leading lane and lost the
+  link's packets, each loss flagged.
 * Errors run: the duplicate pairs gave 22 duplicate and 10 stale drops, which
   is checked as a sum because the split is free. The corrupted marker gave
   one lone marker per link and no loss.
@@ -809,6 +855,48 @@ Figure                                Limit   Measured
   cancelled.
 * Window run: a second command while one was busy was never refused in 6
   trials, because the first acts before a back-to-back write can be taken.
+
+Surviving mutants
+-----------------
+
+With the saturation bench the mutant check catches 27 of 30 drawn mutants and
+17 of 20 in control logic (``signoff run signoff/rob_rx.toml --only
+mutants``). The saturation run catches the counter that saturated at 0xFEFF.
+Six mutants survive:
+
+======  ==========================================  ==========================================
+Number  Change                                      Answer
+======  ==========================================  ==========================================
+7       ``u_deskew1.b_first`` is not cleared when   No output changes. A proof compares the
+        neither head is a marker                    deskew with the changed copy, given that a
+                                                    buffer head that is not popped stays until
+                                                    the lane faults or the core resets.
+99      ``u_eb2.rd_restart`` stuck at 0             No output changes. The same proof, given
+                                                    that the lane shows no head in the cycle
+                                                    of the pulse and the next, and that its
+                                                    lock was low the cycle before.
+19      one of the three reads of the delayed read  Not caught. The occupancy test stays right
+        count in ``u_eb2`` takes the newest count   whenever the write count has wrapped past
+                                                    the read count, and every overflow step
+                                                    still overflows the leading lane.
+23      ``u_eb1`` leaves its restart hold one edge  Not caught. The lane counts as locked a
+        after the acknowledge instead of after its  few ns earlier after a core reset, and
+        fall                                        rd_restart does not pulse, which the proof
+                                                    for mutant 99 shows to be harmless.
+98      the skid's third phase check in ``u_eb3``   Not caught. The occupancy test flagged
+        is never used                               every one of 1,065 overflows in the runs
+                                                    before or with the phase check.
+107     on an overflow ``u_eb0`` loads the old      Not caught. The lane overflows a second
+        read count into the delay line              time three edges later, which only loses
+                                                    a marker if one arrives within those
+                                                    edges.
+======  ==========================================  ==========================================
+
+The four properties of the elastic buffer behind mutants 7 and 99 were proved
+with SymbiYosys (abc pdr) at EB_DEPTH 10 with every input free, the lane clock
+between one and two core periods at any phase, and every reset held for at
+least the 16 ns minimum. Without the clock bound the property for the cycle
+after the pulse fails.
 
 Reference model
 ---------------

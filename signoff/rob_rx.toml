@@ -73,3 +73,11 @@ reason = "Gray write pointer, lane lock and the buffer's reset handshake, each t
 scheme = "qualified"
 from = ["u_eb*.g_entry[*].stored"]
 reason = "buffer entries are written on the lane clock and read only after the synchronized Gray write pointer shows them written"
+
+# EXTRA BENCHES
+# The crc drop counter saturates only after 65,535 bad packets, about 15 s of
+# simulation, which is too long for the bench list that gatesim repeats.
+[[extra_bench]]
+top = "rob_rx_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/rob_rx_tb.sv"]
+plusargs = ["+test=saturation"]

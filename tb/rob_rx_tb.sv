@@ -14,6 +14,7 @@ module rob_rx_tb;
   localparam int  FIRST_MARKER_WORD = 600;               // lock comes within a few hundred blocks
   localparam int  SKEW_TOLERANCE = 6;                    // blocks, at EB_DEPTH 10
   localparam int  OVERFLOW_SKEW = 11;                    // EB_DEPTH + 1 blocks
+  localparam real OVERFLOW_CERTAIN = 8.5;                // blocks, EB_DEPTH - 1.5
   localparam int  WINDOW_ACT_CYCLES = 64;                // core cycles from the write response
   localparam real RESET_MIN_NS = 16.0;
   localparam int  RESET_ACT_EDGES = 5;                   // pin to synchronized reset, then one clocked edge
@@ -205,15 +206,33 @@ module rob_rx_tb;
     return RX_PERIOD_PS / (1.0 + lane_ppm[lane] * 1.0e-6);
   endfunction
 
+  // Both lanes of a link carry the far end's rate, so they change together.
+  function automatic void set_link_ppm(int link, real ppm);
+    lane_ppm[2 * link] = ppm;
+    lane_ppm[2 * link + 1] = ppm;
+  endfunction
+
+  // A new lane_ppm takes effect at the lane's next edge, which becomes the
+  // base of the new edge grid, so the phase stays continuous.
   for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
     initial begin
       longint half_periods;
+      realtime base_time;
+      real period;
       half_periods = 0;
       wait (settings_done);
+      base_time = lane_phase_ps[lane];
+      period = lane_period(lane);
       forever begin
         half_periods++;
-        #(lane_phase_ps[lane] + real'(half_periods) * lane_period(lane) / 2.0 - $realtime);
+        #(base_time + real'(half_periods) * period / 2.0 - $realtime);
         rx_clk[lane] = ~rx_clk[lane];
+        if (lane_period(lane) != period) begin
+          close_lane_segment(lane, period);
+          base_time = $realtime;
+          half_periods = 0;
+          period = lane_period(lane);
+        end
       end
     end
   end
@@ -270,29 +289,33 @@ module rob_rx_tb;
       note_rise(2 + lane);
   end
 
-  task automatic check_clock_periods();
+  function automatic void check_period(int index, real expected);
     string names [6] = '{"core_clk", "cfg_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3"};
-    for (int index = 0; index < 6; index++) begin
-      real expected;
-      real measured;
-      real error_ppm;
-      if (index == 0)
-        expected = core_period_ps;
-      else if (index == 1)
-        expected = 2.0 * core_period_ps;
-      else
-        expected = lane_period(index - 2);
-      if (rises[index] < 100) begin
-        fail($sformatf("%s: only %0d rising edges seen", names[index], rises[index]));
-        continue;
-      end
-      measured = (last_rise[index] - first_rise[index]) / real'(rises[index] - 1);
-      error_ppm = (measured / expected - 1.0) * 1.0e6;
-      $display("clock %-8s mean period %.6f ps over %0d cycles, setting %.6f ps, error %.4f ppm",
-               names[index], measured, rises[index] - 1, expected, error_ppm);
-      if (error_ppm > PPM_TOLERANCE || error_ppm < -PPM_TOLERANCE)
-        fail($sformatf("%s mean period off its setting by %.4f ppm", names[index], error_ppm));
+    real measured;
+    real error_ppm;
+    if (rises[index] < 100) begin
+      fail($sformatf("%s: only %0d rising edges seen at %.6f ps", names[index], rises[index], expected));
+      return;
     end
+    measured = (last_rise[index] - first_rise[index]) / real'(rises[index] - 1);
+    error_ppm = (measured / expected - 1.0) * 1.0e6;
+    $display("clock %-8s mean period %.6f ps over %0d cycles, setting %.6f ps, error %.4f ppm",
+             names[index], measured, rises[index] - 1, expected, error_ppm);
+    if (error_ppm > PPM_TOLERANCE || error_ppm < -PPM_TOLERANCE)
+      fail($sformatf("%s mean period off its setting by %.4f ppm", names[index], error_ppm));
+  endfunction
+
+  // A lane clock is measured in segments of one frequency.
+  function automatic void close_lane_segment(int lane, real period);
+    check_period(2 + lane, period);
+    rises[2 + lane] = 0;
+  endfunction
+
+  task automatic check_clock_periods();
+    check_period(0, core_period_ps);
+    check_period(1, 2.0 * core_period_ps);
+    for (int lane = 0; lane < 4; lane++)
+      check_period(2 + lane, lane_period(lane));
   endtask
 
   // PACKETS
@@ -1040,6 +1063,8 @@ module rob_rx_tb;
   int     expected_release [CONTEXTS][$];
   int     order_mode [CONTEXTS] = '{default: ORDER_STRICT};
   int     released_per_requester [CONTEXTS] = '{default: 0};
+  int     misordered_per_requester [CONTEXTS] = '{default: 0};
+  int     corrupted_per_requester [CONTEXTS] = '{default: 0};
   int     sent_per_requester [CONTEXTS] = '{default: 0};
   int     next_sequence [CONTEXTS] = '{default: 0};
   int     released_total = 0;
@@ -1059,6 +1084,8 @@ module rob_rx_tb;
       expected_release[requester].delete();
       order_mode[requester] = ORDER_STRICT;
       released_per_requester[requester] = 0;
+      misordered_per_requester[requester] = 0;
+      corrupted_per_requester[requester] = 0;
       sent_per_requester[requester] = 0;
       next_sequence[requester] = 0;
     end
@@ -1093,24 +1120,29 @@ module rob_rx_tb;
       return;
     end
     id = packet_by_key[key];
-    if (data != {packet_line[id], packet_header[id]})
+    if (data != {packet_line[id], packet_header[id]}) begin
+      corrupted_per_requester[requester]++;
       fail($sformatf("requester %0d sequence %0d released with wrong data", requester, sequence_number));
+    end
     if (order_mode[requester] == ORDER_STRICT) begin
-      if (expected_release[requester].size() == 0)
+      if (expected_release[requester].size() == 0) begin
+        misordered_per_requester[requester]++;
         fail($sformatf("requester %0d sequence %0d released, none expected", requester, sequence_number));
-      else if (expected_release[requester][0] != sequence_number)
+      end else if (expected_release[requester][0] != sequence_number) begin
+        misordered_per_requester[requester]++;
         fail($sformatf("requester %0d released sequence %0d, expected %0d", requester, sequence_number,
                        expected_release[requester][0]));
-      else
+      end else
         void'(expected_release[requester].pop_front());
     end else begin
       while (expected_release[requester].size() > 0 &&
              expected_release[requester][0] != sequence_number)
         void'(expected_release[requester].pop_front());
-      if (expected_release[requester].size() == 0)
+      if (expected_release[requester].size() == 0) begin
+        misordered_per_requester[requester]++;
         fail($sformatf("requester %0d sequence %0d released out of order or twice", requester,
                        sequence_number));
-      else
+      end else
         void'(expected_release[requester].pop_front());
     end
   endfunction
@@ -1348,15 +1380,20 @@ module rob_rx_tb;
         link_skew = '{2.0, -3.0};
         watchdog_us = 20.0;
       end
-      "skew": begin
+      "handoff": begin
         lane_ppm = '{200.0, 200.0, -200.0, -200.0};
-        link_skew = '{4.0, -4.0};
-        watchdog_us = 80.0;
+        link_skew = '{0.0, 0.0};
+        watchdog_us = 100.0;
+      end
+      "tolerance": begin
+        lane_ppm = '{200.0, 200.0, -200.0, -200.0};
+        link_skew = '{real'(SKEW_TOLERANCE) - 1.0, 0.5 - real'(SKEW_TOLERANCE)};
+        watchdog_us = 100.0;
       end
       "overflow": begin
         lane_ppm = '{-200.0, -200.0, 200.0, 200.0};
-        link_skew = '{real'(SKEW_TOLERANCE + 1), -real'(SKEW_TOLERANCE + 1)};
-        watchdog_us = 60.0;
+        link_skew = '{1.0, -1.0};
+        watchdog_us = 150.0;
       end
       "errors": begin
         lane_ppm = '{100.0, 100.0, -100.0, -100.0};
@@ -1384,6 +1421,11 @@ module rob_rx_tb;
         link_skew = '{-1.0, 2.5};
         watchdog_us = 60.0;
       end
+      "saturation": begin
+        lane_ppm = '{100.0, 100.0, -100.0, -100.0};
+        link_skew = '{1.0, -2.0};
+        watchdog_us = 800.0;
+      end
       "resets": begin
         lane_ppm = '{200.0, 200.0, -200.0, -200.0};
         link_skew = '{2.0, -1.0};
@@ -1398,7 +1440,8 @@ module rob_rx_tb;
       "workload": test_workload();
       "latency": test_latency();
       "registers": test_registers();
-      "skew": test_skew();
+      "handoff": test_handoff();
+      "tolerance": test_tolerance();
       "overflow": test_overflow();
       "errors": test_errors();
       "cases": test_cases();
@@ -1406,6 +1449,7 @@ module rob_rx_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "store": test_store();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1735,6 +1779,8 @@ module rob_rx_tb;
   // each has lost and regained deskew, then runs sprayed full-rate traffic.
   // The lanes run 200 ppm off core_clk, so the lane-to-core phase sweeps a
   // whole core period in about 190 ns and every step sees all phases.
+  int traffic_counts [2][11] = '{default: '{default: 0}};   // counter deltas under traffic
+
   task automatic skew_step_check(real skew_0, real skew_1, int cycles);
     int earlier [2][11];
     int delta [2][11];
@@ -1751,20 +1797,24 @@ module rob_rx_tb;
       bit [15:0] field = status[16 * link +: 16];
       int measured = int'(field[4:2]);
       real magnitude = skews[link] >= 0.0 ? skews[link] : -skews[link];
-      $display("skew: link %0d at %.2f blocks, LINK_STATUS b_leads %0d skew %0d", link, skews[link],
-               field[1], measured);
+      $display("skew: link %0d at %.2f blocks and %.0f ppm, LINK_STATUS b_leads %0d skew %0d", link,
+               skews[link], lane_ppm[2 * link], field[1], measured);
       if (!field[0])
         fail($sformatf("skew %.2f: link %0d not deskewed", skews[link], link));
       // the reading may be one block off the whole-block skew on either side
       if (real'(measured) < $floor(magnitude) - 1.0 || real'(measured) > $ceil(magnitude) + 1.0)
         fail($sformatf("skew %.2f: link %0d reports %0d blocks", skews[link], link, measured));
-      if (field[1] != (measured > 0 && skews[link] < 0.0))
+      // with a reading of 0 either lane may have shown its marker first
+      if (measured > 0 && field[1] != (skews[link] < 0.0))
         fail($sformatf("skew %.2f: link %0d reports b_leads %0d with skew %0d", skews[link], link,
                        field[1], measured));
     end
     read_counters(earlier);
     run_traffic(cycles, $sformatf("skew %.2f and %.2f", skew_0, skew_1));
     counters_delta(earlier, delta);
+    for (int link = 0; link < 2; link++)
+      for (int index = 0; index < 11; index++)
+        traffic_counts[link][index] += delta[link][index];
     expect_no_drops(delta, $sformatf("skew %.2f and %.2f", skew_0, skew_1));
     for (int link = 0; link < 2; link++)
       if (delta[link][COUNT_DESKEW_LOST] != 0 || delta[link][COUNT_LONE_MARKER] != 0)
@@ -1773,59 +1823,174 @@ module rob_rx_tb;
     read_expect(REG_OVERFLOW, 0);
   endtask
 
-  task automatic test_skew();
+  // Per-requester result table. The drop reason of a packet is counted per
+  // link, so the reasons come from the link counters under traffic.
+  task automatic report_requesters(string what);
+    int lost_total = 0;
+    int misordered_total = 0;
+    int corrupted_total = 0;
+    int sent_sum = 0;
+    int released_sum = 0;
+    $display("%s: requester   sent  released  dropped  out_of_order  corrupted", what);
+    for (int requester = 0; requester < CONTEXTS; requester++) begin
+      int lost = sent_per_requester[requester] - released_per_requester[requester];
+      $display("%s: %9d %6d %9d %8d %13d %10d", what, requester, sent_per_requester[requester],
+               released_per_requester[requester], lost, misordered_per_requester[requester],
+               corrupted_per_requester[requester]);
+      sent_sum += sent_per_requester[requester];
+      released_sum += released_per_requester[requester];
+      lost_total += lost;
+      misordered_total += misordered_per_requester[requester];
+      corrupted_total += corrupted_per_requester[requester];
+      if (sent_per_requester[requester] == 0)
+        fail($sformatf("%s: requester %0d sent nothing", what, requester));
+      if (lost != 0)
+        fail($sformatf("%s: requester %0d lost %0d packets", what, requester, lost));
+      if (misordered_per_requester[requester] != 0 || corrupted_per_requester[requester] != 0)
+        fail($sformatf("%s: requester %0d released %0d packets out of order and %0d corrupted", what,
+                       requester, misordered_per_requester[requester], corrupted_per_requester[requester]));
+    end
+    $display("%s: link  crc  sync  start  requester  window  stale  duplicate  aborted  accepted", what);
+    for (int link = 0; link < 2; link++)
+      $display("%s: %4d %4d %5d %6d %10d %7d %6d %10d %8d %9d", what, link, traffic_counts[link][DROP_CRC],
+               traffic_counts[link][DROP_SYNC], traffic_counts[link][DROP_START],
+               traffic_counts[link][DROP_REQUESTER], traffic_counts[link][DROP_WINDOW],
+               traffic_counts[link][DROP_STALE], traffic_counts[link][DROP_DUPLICATE],
+               traffic_counts[link][DROP_ABORTED], traffic_counts[link][COUNT_ACCEPTED]);
+    if (traffic_counts[0][COUNT_ACCEPTED] + traffic_counts[1][COUNT_ACCEPTED] != released_sum)
+      fail($sformatf("%s: %0d accepted under traffic, %0d released", what,
+                     traffic_counts[0][COUNT_ACCEPTED] + traffic_counts[1][COUNT_ACCEPTED],
+                     released_sum));
+    $display("%s: %0d requesters, %0d packets sent, %0d released, %0d dropped, %0d out of order, %0d corrupted",
+             what, CONTEXTS, sent_sum, released_sum, lost_total, misordered_total,
+             corrupted_total);
+  endtask
+
+  // Halfway through the steps both links change the sign of their lane offset.
+  task automatic run_skew_steps(string what, real skews_0 [$], real skews_1 [$]);
     bring_up(4.0);
-    skew_step_check(link_skew[0], link_skew[1], 2500);
-    skew_step_check(0.0, 0.0, 1500);
-    skew_step_check(-4.0, 4.0, 2500);
-    skew_step_check(3.5, -2.5, 1500);
-    skew_step_check(-1.0, 1.0, 1500);
-    skew_step_check(4.0, -3.75, 2500);
+    foreach (skews_0[step]) begin
+      if (step == skews_0.size() / 2) begin
+        set_link_ppm(0, -lane_ppm[0]);
+        set_link_ppm(1, -lane_ppm[2]);
+      end
+      skew_step_check(skews_0[step], skews_1[step], 1500);
+    end
+    report_requesters(what);
+  endtask
+
+  // HAND-OFF
+  // Each link runs at +200 ppm and then at -200 ppm, with its skew stepped
+  // from 0 to 4 blocks either way, whole and fractional, while both links
+  // spray packets of all 32 requesters.
+  task automatic test_handoff();
+    run_skew_steps("handoff", '{0.0, 1.0, -2.0, 3.0, -4.0, 4.0, -3.0, 2.0, -1.0, 0.0},
+                   '{0.0, -1.5, 2.5, -3.5, 4.0, -4.0, 3.5, -2.5, 1.5, 0.0});
+  endtask
+
+  // TOLERANCE
+  // Five and six blocks either way on each link, at both signs of the lane
+  // offset: no loss and no flag.
+  task automatic test_tolerance();
+    real top = real'(SKEW_TOLERANCE);
+    run_skew_steps("tolerance", '{top - 1.0, 0.5 - top, top, -top, top - 1.0, -top, top, 1.0 - top},
+                   '{0.5 - top, top, 1.0 - top, top - 0.5, -top, top - 1.0, 0.5 - top, top});
   endtask
 
   // OVERFLOW
-  // One block beyond the tolerance the outcome depends on phase; at EB_DEPTH + 1
-  // blocks overflow must be flagged. No corrupted packet may come out either way.
-  task automatic test_overflow();
+  // Beyond the tolerance a link either runs without loss or flags the loss,
+  // with an OVERFLOW bit, a deskew loss or a link that was not deskewed when
+  // the traffic began, and no packet may leave corrupted or out of order.
+  // From OVERFLOW_CERTAIN blocks the leading lane overflows. Link 0 carries
+  // requesters 0 to 15 and link 1 16 to 31, so a loss is charged to its link.
+  localparam int OVERFLOW_SETTLE_CYCLES = 2800;          // two marker periods
+
+  task automatic overflow_step(real skew_0, real skew_1, int cycles);
+    real skews [2] = '{skew_0, skew_1};
     int earlier [2][11];
     int delta [2][11];
+    int released_before [CONTEXTS];
+    int sent_before [CONTEXTS];
+    bit [31:0] status_before;
     bit [31:0] status;
     bit [31:0] overflow;
-    bit [1:0] response;
 
-    release_resets_from_start();
-    repeat (3000) @(posedge core_clk);
-    generator_split = 1'b1;
-    set_order_mode(0, CONTEXTS - 1, ORDER_LOSSY);
+    // step while idle and let the links lose and try to regain deskew
+    for (int link = 0; link < 2; link++)
+      step_skew(link, skews[link]);
+    repeat (OVERFLOW_SETTLE_CYCLES) @(posedge core_clk);
+    write_expect(REG_OVERFLOW, 32'h0000_000F);
     read_counters(earlier);
+    read_register(REG_LINK_STATUS, status_before);
+
+    // traffic
+    set_order_mode(0, CONTEXTS - 1, ORDER_LOSSY);
+    for (int requester = 0; requester < CONTEXTS; requester++) begin
+      sent_before[requester] = sent_per_requester[requester];
+      released_before[requester] = released_per_requester[requester];
+    end
     generator_on = 1'b1;
-    repeat (3000) @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk);
     stop_traffic();
     counters_delta(earlier, delta);
     read_register(REG_LINK_STATUS, status);
     read_register(REG_OVERFLOW, overflow);
-    $display("overflow: skew %0d blocks, LINK_STATUS 0x%08h, OVERFLOW 0x%08h, deskew lost %0d and %0d, released %0d of %0d",
-             SKEW_TOLERANCE + 1, status, overflow, delta[0][COUNT_DESKEW_LOST],
-             delta[1][COUNT_DESKEW_LOST], released_total, sent_total);
-    for (int link = 0; link < 2; link++)
-      if (overflow[2 * link +: 2] == 0 && delta[link][COUNT_DESKEW_LOST] == 0 && status[16 * link])
-        for (int requester = 16 * link; requester < 16 * link + 16; requester++)
-          if (expected_release[requester].size() > 0)
-            fail($sformatf("skew %0d: link %0d kept deskew without overflow but lost requester %0d's packets",
-                           SKEW_TOLERANCE + 1, link, requester));
-
-    // EB_DEPTH + 1 blocks: the leading lane overflows at every phase
-    step_skew(0, real'(OVERFLOW_SKEW));
-    step_skew(1, -real'(OVERFLOW_SKEW));
-    generator_on = 1'b1;
-    repeat (4000) @(posedge core_clk);
-    stop_traffic();
-    read_register(REG_OVERFLOW, overflow);
-    $display("overflow: skew %0d blocks, OVERFLOW 0x%08h", OVERFLOW_SKEW, overflow);
-    if (!overflow[0] || !overflow[3])
-      fail($sformatf("skew %0d blocks: OVERFLOW 0x%08h, expected lanes 0 and 3 flagged", OVERFLOW_SKEW, overflow));
     if (overflow[31:4] != 0)
       fail($sformatf("OVERFLOW 0x%08h: unnamed bits set", overflow));
+
+    // every loss flagged
+    for (int link = 0; link < 2; link++) begin
+      int sent = 0;
+      int released = 0;
+      int lost;
+      int leading = (skews[link] >= 0.0) ? 2 * link : 2 * link + 1;
+      real magnitude = (skews[link] >= 0.0) ? skews[link] : -skews[link];
+      bit [1:0] lanes = overflow[2 * link +: 2];
+      bit flagged = lanes != 0 || delta[link][COUNT_DESKEW_LOST] != 0 || !status_before[16 * link];
+      for (int requester = 16 * link; requester < 16 * link + 16; requester++) begin
+        sent += sent_per_requester[requester] - sent_before[requester];
+        released += released_per_requester[requester] - released_before[requester];
+      end
+      lost = sent - released;
+      $display("overflow: link %0d at %6.2f blocks and %4.0f ppm: sent %4d, released %4d, lost %4d, OVERFLOW lanes %b, deskew lost %0d, aborted %0d, deskewed at start %0d, at end %0d",
+               link, skews[link], lane_ppm[2 * link], sent, released, lost, lanes,
+               delta[link][COUNT_DESKEW_LOST], delta[link][DROP_ABORTED], status_before[16 * link],
+               status[16 * link]);
+      if (lost > 0 && !flagged)
+        fail($sformatf("skew %.2f: link %0d lost %0d packets with no overflow and no deskew loss", skews[link],
+                       link, lost));
+      // The copy into the skid is never torn in simulation, so a rewritten
+      // block never reaches the framer and no loss may show as one of these.
+      if (delta[link][DROP_CRC] != 0 || delta[link][DROP_SYNC] != 0 || delta[link][DROP_START] != 0)
+        fail($sformatf("skew %.2f: link %0d dropped %0d as crc, %0d as sync and %0d as start", skews[link],
+                       link, delta[link][DROP_CRC], delta[link][DROP_SYNC], delta[link][DROP_START]));
+      if (magnitude >= OVERFLOW_CERTAIN && !overflow[leading])
+        fail($sformatf("skew %.2f: leading lane %0d of link %0d did not overflow", skews[link], leading, link));
+    end
+    for (int requester = 0; requester < CONTEXTS; requester++)
+      if (sent_per_requester[requester] != released_per_requester[requester])
+        resynchronize(requester, requester);
+    set_order_mode(0, CONTEXTS - 1, ORDER_STRICT);
+  endtask
+
+  task automatic test_overflow();
+    int earlier [2][11];
+    int delta [2][11];
+    bit [31:0] overflow;
+    bit [1:0] response;
+
+    real skews [$] = '{real'(SKEW_TOLERANCE + 1), real'(SKEW_TOLERANCE + 2), OVERFLOW_CERTAIN,
+                       OVERFLOW_CERTAIN + 0.25, OVERFLOW_CERTAIN + 0.5, real'(OVERFLOW_SKEW - 1),
+                       real'(OVERFLOW_SKEW)};
+
+    bring_up(4.0);
+    generator_split = 1'b1;
+    foreach (skews[step])
+      overflow_step(skews[step], -skews[step], 2500);
+    set_link_ppm(0, 200.0);
+    set_link_ppm(1, -200.0);
+    foreach (skews[step])
+      overflow_step(-skews[step], skews[step], 2500);
 
     // back inside the tolerance; a core reset keeps the flags, a write of ones clears them
     step_skew(0, 1.0);
@@ -2588,6 +2753,56 @@ module rob_rx_tb;
       check_all_released($sformatf("store round %0d", round));
     end
     $display("store: one context's %0d packets leave in at most %0d cycles", WINDOW, slowest);
+  endtask
+
+  // SATURATION
+  // Bad-CRC packets on link 0 take its crc counter up to 0xFFFF, where it
+  // stays, while good packets on link 1 take its accepted counter through the
+  // wrap. Each count is read with the links idle, so it must be exact.
+  localparam int SATURATION_BELOW = 16'hFF00 + 20;     // past 0xFEFF, short of 0xFFFF
+  localparam int SATURATION_PAST = 16'hFFFF + 400;
+
+  function automatic void send_bad_crc(int link, int count);
+    int id = new_packet(make_header(1, 0, 0, 40'h0), random_line(), FAULT_CRC, link);
+    for (int index = 0; index < count; index++)
+      link_items[link].push_back('{is_packet: 1'b1, value: id});
+  endfunction
+
+  task automatic check_saturation(int bad_sent, string what);
+    int counts [2][11];
+    int accepted = 0;
+    for (int requester = CONTEXTS / 2; requester < CONTEXTS; requester++)
+      accepted += released_per_requester[requester];
+    read_counters(counts);
+    $display("saturation: %s: link 0 crc %0d after %0d bad packets, link 1 accepted %0d after %0d packets",
+             what, counts[0][DROP_CRC], bad_sent, counts[1][COUNT_ACCEPTED], accepted);
+    if (counts[0][DROP_CRC] != ((bad_sent > 16'hFFFF) ? 16'hFFFF : bad_sent))
+      fail($sformatf("%s: link 0 crc counter %0d after %0d bad packets", what, counts[0][DROP_CRC], bad_sent));
+    if (counts[1][COUNT_ACCEPTED] != accepted % 65536)
+      fail($sformatf("%s: link 1 accepted counter %0d after %0d packets", what, counts[1][COUNT_ACCEPTED],
+                     accepted));
+    for (int link = 0; link < 2; link++)
+      for (int index = 0; index < 8; index++)
+        if (index != DROP_CRC && counts[link][index] != 0)
+          fail($sformatf("%s: %0d drops of reason %0d on link %0d", what, counts[link][index], index, link));
+  endtask
+
+  task automatic test_saturation();
+    bring_up(4.0);
+    generator_split = 1'b1;
+    send_bad_crc(0, SATURATION_BELOW);
+    generator_on = 1'b1;
+    while (link_items[0].size() > 0)
+      @(posedge core_clk);
+    stop_traffic();
+    check_saturation(SATURATION_BELOW, "below the limit");
+    send_bad_crc(0, SATURATION_PAST - SATURATION_BELOW);
+    generator_on = 1'b1;
+    while (link_items[0].size() > 0)
+      @(posedge core_clk);
+    stop_traffic();
+    check_saturation(SATURATION_PAST, "past the limit");
+    check_all_released("saturation");
   endtask
 
   // RESETS

@@ -10,7 +10,7 @@ plan and the rob_rx interface notes.
 
 The status column comes from the sign-off bench check at commit 796406e
 (EB_DEPTH 10), ``make model`` on the models of commit c835fde, and records
-R01 to R03 in runs/, of which R03 is the whole sign-off run that passed. A
+R01 to R04 in runs/. R1 takes its status from the bench of commit a77e29b. A
 finding whose test does not show all that was asked is listed as a miss.
 
 First review
@@ -34,13 +34,16 @@ First review
      - No writer-side test. Overflow is judged on the core side. The
        tolerance, DEPTH - 4 blocks, is derived from the final pipeline, and
        EB_DEPTH is 10 (record R01), which gives six.
-     - runs skew and skew seed 2 (0 to 4 blocks, phase swept); run overflow
-       (7 and 11 blocks)
-     - Skew runs pass. Overflow run passes: at 7 blocks no overflow and 908
-       of 908 released, at 11 blocks OVERFLOW 0x9. Partial miss: at
-       tolerance + 1 the outcome depends on phase, so overflow is certain to
-       be detected only from DEPTH + 1 blocks. Skews of 5 and 6 blocks are
-       not run at the top level.
+     - run handoff (0 to 4 blocks both ways, +/-200 ppm, phase swept, 32
+       requesters); run tolerance (5, 5.5 and 6 blocks); run overflow (7 to
+       11 blocks, every loss must be flagged)
+     - Fixed. The hand-off run releases 4,558 of 4,558 packets in order and
+       the tolerance run 3,646 of 3,646, with no flag. In the overflow run
+       and 20 more seeds, no step overflows at 7 blocks, 39 of 84 at 8, and
+       every step from 8.5 blocks, with no unflagged, corrupted or
+       misordered packet (plan, Elastic buffer, Skew tolerance). Overflow is
+       certain only from 8.5 blocks, a measured figure with about a quarter
+       block of margin.
    * - R2
      - The accept check ran up to four cycles before the write. A window reset
        in between stores an old packet in the new window, and a duplicate on
@@ -178,3 +181,79 @@ Second review: window command
      - Fixed. The variant stops on a command acting twice. The resets run
        passes, with 6 of 12 core resets meeting a pending command, which was
        cancelled.
+
+Reading of the layout and its records
+=====================================
+
+A reading of the repository at commit 1175d3c, with nothing run, found eight
+faults in the layout scripts and the run records. Their fixes are in commit
+a77e29b and before it, and the figures come from record R04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 28 20 22
+
+   * - #
+     - Finding
+     - Fix
+     - Check
+     - Status
+   * - L1
+     - The floorplan stage solved the die from the synthesized cell area, so
+       any new netlist moved the outline, macros, pins and abstract.
+     - Die, notch, channel, macro places and every pin are fixed figures.
+       The stage reports utilization against 54% and stops above 57% or
+       above 65% channel fill.
+     - ``scripts/check_layout.py`` holds the corners, margin and macros;
+       the stage was seen to stop with the ceilings set too low
+     - Fixed. The outline is the frozen one (die box 49,761.7 um2, within
+       the specification's 49,762).
+   * - L2
+     - The pin table said two layers an edge and 160 um for the output bus;
+       the script put every pin on M4 or M5 and the bus over 83 um.
+     - The table is the intent. West and east pins alternate on M4 and M6,
+       north pins on M5 and M7, the bus spans 160 um. ``core_clk`` enters
+       on M7 over the channel.
+     - ``scripts/check_layout.py`` holds layers, lane bands and spans
+     - Fixed.
+   * - L3
+     - The README picture showed every routing layer, and the header macros
+       could not be seen.
+     - The picture shows the named macros, the placement and the pin bands,
+       without routing.
+     - ``make doc/layout.png``
+     - Fixed.
+   * - L4
+     - The run records gave slack per clock but no path.
+     - ``make path-report`` summarizes the worst path of each clock from the
+       sign-off run's reports. R04 quotes it with the congestion summary.
+     - record R04
+     - Fixed.
+   * - L5
+     - Seven surviving mutants were answered by reasoning only.
+     - A saturation run (extra bench) for the counter; proofs for two; a
+       directed sweep or an instrumented count for the rest.
+     - the mutant check with the extra bench; ``make mutant-proofs``
+     - Partly fixed. 27 of 30 and 17 of 20 are caught, two survivors are
+       proved to change no output, four survive and are listed in the plan
+       (Verification plan, Surviving mutants).
+   * - L6
+     - Skews of 5 and 6 blocks were not run, and above the tolerance the
+       outcome was not stated (review finding R1).
+     - Runs tolerance and overflow, and the plan's statement of what the
+       block does above the tolerance.
+     - runs handoff, tolerance and overflow
+     - Fixed, see R1.
+   * - L7
+     - No SDC limited clock-path slew, so the own slew report judged nothing.
+     - 70 ps at every corner (plan, Clocks and modes), met at SS by a 70 um
+       bound on tree wires and stronger SRAM clock drivers.
+     - ``make own-reports`` fails on a pin over the limit
+     - Fixed. The sign-off command's electrical check does not judge this
+       limit, so the own report is its only check.
+   * - L8
+     - R03 was built with ``make gds views`` and judged by hand, not by
+       ``make signoff`` from a clean checkout.
+     - ``make signoff`` runs every step and fails if any fails.
+     - ``make signoff`` from a clean checkout (record R04)
+     - Fixed.

@@ -10,22 +10,21 @@ SRAM macros, and the chip takes it as the hand-off views below. Port meanings,
 budgets and the register map are in the rob_rx interface notes, and the
 floorplan and clocking in the rob_rx plan.
 
-Figures come from two runs on the same layout, that of commit a0fe1e8:
+Figures come from the layout of commit a77e29b:
 
-* record R03, the whole sign-off run and the project's own reports on it;
-* ``make views`` on a copy of the R03 layout, which wrote the views, the Gray
-  bus report and the read-back reports quoted here.
+* its views from ``make views``, with the Gray bus report and the read-back
+  reports quoted here;
+* the whole sign-off run on it (record R04), with the project's own reports
+  and the scan shift run that ``make signoff`` starts.
 
 Outline and pins
 ================
 
 The outline is an L. The PHY's lane controller fills the notch at the
 southwest corner and abuts the block there. The lanes enter on the west edge
-just above the notch, the lowest lane pin 2.2 um above its top edge in R03, so
+just above the notch, the lowest lane pin 2.2 um above its top edge, so
 the lane wires from the PHY stay short. The 420 ps lane input budget counts on
 that abutment.
-
-.. refresh: outline, if the final layout changes it
 
 ======================  ================================================
 Item                    Value
@@ -48,34 +47,37 @@ PHY in the notch. That check must follow the obstructions instead.
 Pin map
 -------
 
-.. refresh: pin layers and the east span from the final layout's abstract
+Every pin has a fixed place computed from the outline, and along each edge the
+pins take the edge's two layers in turn. The final layout's abstract has the
+pins below. A span runs from the outer edge of its first pin to that of its
+last.
 
-The plan places the pins as below. In the R03 layout every west and east pin is
-on M4 and every north pin on M5, and the 578 east pins span 62.6 um. The next
-layout moves them onto the two layers of each edge, and the east pins over
-about 160 um.
+=====  ==================================================  =====  ======  ================
+Edge   Ports                                               Count  Layers  Span (um)
+=====  ==================================================  =====  ======  ================
+west   ``rx_clkN``, ``rx_rst_nN``, ``rx_dataN``            264    M4, M6  y 113.4 to 220.3
+north  ``scan_*``, ``s_axi_*``, ``cfg_*``, ``core_rst_n``  150    M5, M7  x 2.4 to 111.5
+north  ``core_clk``                                        1      M7      x 155.3
+east   ``out_data``, ``out_valid``, ``out_ready``          578    M4, M6  y 31.3 to 191.1
+=====  ==================================================  =====  ======  ================
 
-.. refresh: pin spans from the final layout's abstract
-
-=====  ==============================================  =====  =============  ==============================
-Edge   Ports                                           Count  Layers (plan)  Span in R03 (um)
-=====  ==============================================  =====  =============  ==============================
-west   ``rx_clkN``, ``rx_rst_nN``, ``rx_dataN``        264    M4, M6         y 113.4 to 220.3
-north  ``s_axi_*``, ``core_*``, ``cfg_*``, ``scan_*``  151    M5, M7         x 2.0 to 219.1
-east   ``out_valid``, ``out_ready``, ``out_data``      578    M4, M6         y 69.7 to 132.3
-=====  ==============================================  =====  =============  ==============================
-
-.. refresh: pin positions from the final layout's abstract
-
-* The lanes run top down, lane 0 highest. Each ``rx_dataN`` takes about 26 um,
-  with ``rx_clkN`` in its middle and ``rx_rst_nN`` beside the clock pin
-  (``rx_clk0`` at y 207.3, ``rx_clk3`` at y 126.8 in R03).
-* ``core_clk`` and ``cfg_clk`` are on the north edge 20 um apart (x 114.8
-  and 134.4 in R03). The plan puts the AXI pins over the northwest quarter.
-  In R03 they lie between x 104.7 and 219.1, and the scan inputs spread over
-  the whole edge.
-* The output pins sit at mid height on the east edge, facing the memory
-  controller across the die.
+* The lanes run top down, lane 0 highest, in bands of 26.8 um. Each band
+  holds ``rx_dataN[0]`` to ``[31]``, ``rx_clkN`` on M4, ``rx_rst_nN`` on M6
+  and ``rx_dataN[32]`` to ``[63]``, one pin about every 0.41 um, so the
+  clock is in the middle of its data (``rx_clk0`` at y 207.3, ``rx_clk3`` at
+  y 126.8).
+* The north pins over the northwest quarter run from west to east in this
+  order: ``scan_in``, ``scan_out``, ``scan_en``, the AXI write channels,
+  ``cfg_clk`` (M7, x 73.4) and ``cfg_rst_n``, the AXI read channels and
+  ``core_rst_n``, one pin every 0.732 um.
+* ``core_clk`` enters on M7 over the middle of the 18.3 um channel between
+  the two macro columns (x 146.2 to 164.4), close to the centre of its 8,270
+  registers. The chip must bring it there aligned with ``cfg_clk``, whose
+  pin is 82 um to the west.
+* The output bus spans 160 um centred at mid height on the east edge, facing
+  the memory controller across the die. ``out_data[0]`` is at the bottom,
+  and ``out_valid`` and ``out_ready`` sit between bits 287 and 288 (y 111.1
+  and 111.4), one pin every 0.277 um.
 
 Clocks
 ======
@@ -94,24 +96,28 @@ therefore bring both clocks to the block's pins with their rising edges
 aligned. The worst paths between the two leave the room below (``make views``,
 timing read-back), which bounds the misalignment at the pins:
 
-.. refresh: slack between core_clk and cfg_clk from the final views
-
 ===========================  ============  ===========
 Paths                        setup at SS   hold at FF
 ===========================  ============  ===========
-``core_clk`` to ``cfg_clk``  131.8 ps      16.9 ps
-``cfg_clk`` to ``core_clk``  179.2 ps      39.2 ps
+``core_clk`` to ``cfg_clk``  127.2 ps      12.8 ps
+``cfg_clk`` to ``core_clk``  315.8 ps      36.7 ps
 ===========================  ============  ===========
 
-.. refresh: the alignment window from the final views
-
-So ``cfg_clk`` may arrive at most 16.9 ps after ``core_clk`` and at most
-39.2 ps before it, at FF. Hold between the pair at SS was not read in the
-views run.
+So at FF ``cfg_clk`` may arrive at most 12.8 ps after ``core_clk`` and at
+most 36.7 ps before it. The views run did not read hold between the pair at
+SS. Sign-off's worst hold at SS over every path is 21.1 ps, so the chip should
+keep ``cfg_clk`` within 12.8 ps after and 21.1 ps before ``core_clk`` until
+the pair is read at SS.
 
 The lane clocks are asynchronous to everything. The two lanes of one link
 carry one far-end rate, so only their phase differs. Every crossing is timed
 with a 600 ps bound and no hold check, as the SDC's written reasons say.
+
+The SDC holds every pin of every clock path to 70 ps at every corner
+(``set_max_transition -clock_path``). The sign-off command's electrical check
+does not judge that limit, so the project's own clock-slew report
+(``make own-reports``) holds it. On the final layout the worst tree pin reads
+63.0 ps (``core_clk`` at SS) and the worst register clock pin 52.4 ps.
 
 Insertion delay
 ---------------
@@ -119,28 +125,32 @@ Insertion delay
 The chip balances its clock trees against the block's register arrivals. The
 means below are over every register clock pin of the clock, SRAM clock pins
 and clock gates aside, with the SDC's BUFx2 driver on the clock pin and 5%
-derates (``make views``, parasitics step). The range is the spread of late
-arrivals over the same registers (record R03, clock trees report).
-
-.. refresh: arrivals and ranges from the final layout
+derates (``make views``, parasitics step). They are the arrival table of the
+delivered SDC. The range is the spread of late arrivals over the same
+registers (clock trees report).
 
 ============  =========  ===============  =============  ===============  =============
 Clock pin     Registers  SS early / late  SS late range  FF early / late  FF late range
 ============  =========  ===============  =============  ===============  =============
-``core_clk``  8,270      240.1 / 284.9    276.7 - 303.8  147.7 / 172.6    169.9 - 189.8
-``cfg_clk``   160        255.3 / 294.3    293.0 - 300.7  148.0 / 169.1    169.7 - 175.0
-``rx_clk0``   1,112      153.7 / 186.7    186.5 - 195.4  93.5 / 111.3     112.6 - 118.7
-``rx_clk1``   1,112      149.0 / 181.2    180.3 - 187.8  89.2 / 106.3     105.8 - 112.0
-``rx_clk2``   1,112      145.7 / 177.6    176.3 - 185.5  87.5 / 104.4     102.4 - 110.7
-``rx_clk3``   1,112      150.8 / 182.1    179.8 - 190.2  91.1 / 108.1     107.4 - 113.5
+``core_clk``  8,270      258.7 / 306.3    299.2 - 334.7  157.9 / 184.2    182.2 - 203.8
+``cfg_clk``   160        260.2 / 300.4    301.4 - 304.5  151.8 / 173.6    174.7 - 177.6
+``rx_clk0``   1,112      149.6 / 182.2    182.1 - 188.4  90.3 / 107.8     106.9 - 114.4
+``rx_clk1``   1,112      150.5 / 183.2    180.8 - 191.7  90.3 / 107.7     107.0 - 113.2
+``rx_clk2``   1,112      170.5 / 205.3    204.6 - 212.6  104.1 / 123.1    120.5 - 132.2
+``rx_clk3``   1,112      193.6 / 230.3    227.3 - 239.3  118.2 / 138.6    139.1 - 147.1
 ============  =========  ===============  =============  ===============  =============
 
-.. refresh: SRAM clock offsets and the largest insertion from the final layout
+All values are in ps from the clock pin. Note that the clock trees report
+extracts its own parasitics from the layout's DEF, without the metal
+resistances that the layout's database holds, and its arrivals read 3 to 6 ps
+later than those of the views. That is why the ``cfg_clk`` means, and that of
+``rx_clk3`` at FF, sit just below their ranges.
 
-All values are in ps from the clock pin. The six SRAM clock pins hang on the
-``core_clk`` tree 42 to 70 ps ahead of the registers at SS (R03 clock trees
-report), on purpose, to cover the macros' 55 ps input hold. The largest
-insertion, 303.8 ps on ``core_clk`` at SS, is within the specification's 350 ps.
+The six SRAM clock pins hang on the ``core_clk`` tree 51.5 to 61.1 ps ahead
+of the register mean at SS (clock trees report), on purpose, to cover the
+macros' 55 ps input hold. The largest insertion, 334.7 ps on ``core_clk`` at
+SS, is within the specification's 350 ps, and the largest skew in one domain
+is 35.5 ps (``core_clk`` at SS) against 80 ps.
 
 Port budgets
 ============
@@ -158,23 +168,20 @@ The delivered SDC writes them as plain numbers against the arrivals above:
 * an output's ``-max`` delay is the budget less the late mean at SS, and its
   ``-min`` delay 0 less the early mean at FF.
 
-.. refresh: example delays and the largest gap from the final views
-
-For example ``rx_data0`` gets ``-max 606.67`` (420 + 186.67) and ``-min
-93.54``, and ``out_data`` gets ``-max 185.10`` (470 - 284.90) and ``-min
--147.65``. The late mean is used for setup and the early one for hold
+For example ``rx_data0`` gets ``-max 602.22`` (420 + 182.22) and ``-min
+90.28``, and ``out_data`` gets ``-max 163.74`` (470 - 306.26) and ``-min
+-157.92``. The late mean is used for setup and the early one for hold
 because the timer takes a reference register's arrival the same way, and the
 read-back confirms it: in func, the worst port paths of the delivered SDC
-differ by at most 0.9 ps from those of the source constraints.
-
-.. refresh: the hold error at SS from the final arrival table
+differ by at most 1.8 ps from those of the source constraints.
 
 Note that the numbers are exact only for setup at SS and hold at FF. At
 another corner the written arrival is that of SS or FF, so hold at SS is too
-pessimistic for inputs and too optimistic for outputs, by 60 ps on the lanes
-to 107 ps on ``cfg_clk``. A chip that times other pairs of corner and check
-must recount the delays from the arrival table at the top of the SDC, which
-lists all three corners.
+pessimistic for inputs and too optimistic for outputs, by the difference of
+the early means at SS and FF. That is 59 to 75 ps on the lanes, 101 ps on
+``core_clk`` and 108 ps on ``cfg_clk``. A chip that times other pairs of
+corner and check must recount the delays from the arrival table at the top
+of the SDC, which lists all three corners.
 
 Resets
 ======
@@ -219,12 +226,11 @@ Chains   Domain      Count   Flops per chain
 =======  ==========  ======  ===============
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, 12,878 flops in all, as
-stitched in the R03 layout. The kit's scan flop has only an inverted output,
-so the chain inverts at every flop, which a pattern tool reads from the
-netlist. The scan shift run of R03 passed all 20 chains. Chain lengths follow
-the stitching and move with a new layout.
-
-.. refresh: chain lengths from the final layout's scan chain report
+stitched in the final layout (scan chain report). The kit's scan flop has only
+an inverted output, so the chain inverts at every flop, which a pattern tool
+reads from the netlist. The scan shift run on the final netlist passed all 20
+chains, 1,520 shift cycles each. The stitching follows placement, so the
+order of flops in a chain must be taken from the delivered netlist.
 
 Power and grid
 ==============
@@ -236,16 +242,15 @@ M9 straps. M9 is the top supply layer. In the abstract the VDD pin has 20
 shapes and the VSS pin 21, one on each M9 strap, and the straps stay out of
 the notch.
 
-.. refresh: IR drop and power from the final sign-off run
-
-The static IR drop of R03 is 1.65% on VSS and 0.95% on VDD, against 3% a
-rail. Sign-off took every M9 strap as an ideal source, so the chip's own drop
-down to the straps adds to these figures. The 3% is shared between the
-levels, which leaves the chip 1.35% on VSS and 2.05% on VDD at the block's
-straps. The IR analysis takes the specification's 4 mW for each 256x256
-macro and 1.5 mW for each 256x64 macro. The block draws 61.0 mW at typical
-with the workload's activity (R03 sign-off), of which 37.8 mW is in the
-macros' own typical views, an estimate.
+The static IR drop in sign-off (R04) is 1.47% on VDD (10.3 mV) and 1.31% on
+VSS (9.2 mV), against 3% a rail. Sign-off took every M9 strap as an ideal
+source, so the chip's own drop down to the straps adds to these figures. The
+3% is shared between the levels, which leaves the chip 1.53% on VDD and
+1.69% on VSS at the block's straps. The IR analysis takes the
+specification's 4 mW for each 256x256 macro and 1.5 mW for each 256x64
+macro. The block draws 61.7 mW at typical with the workload's activity (R04
+sign-off), of which 37.8 mW is in the macros' own typical views, an
+estimate.
 
 SRAMs
 =====
@@ -287,7 +292,9 @@ File                                Contents
 ``rob_rx_slow.lib`` and so on       timing model of each corner (slow, typical, fast), mode func
 ``rob_rx_slow.spef`` and so on      extracted parasitics of each corner
 ``rob_rx_gray_buses.rpt``           every Gray bus, bit by bit, at SS and FF
-``read_back/*.rpt``                 the read-back reports
+``read_back/layout.rpt``            read-back of the GDS
+``read_back/abstract.rpt``          read-back of the abstract and the timing models
+``read_back/timing.rpt``            read-back of the netlist, the SPEF and both SDCs
 ==================================  ==============================================================
 
 The delivered SDC sources nothing. It unrolls the loops and conditions of the
@@ -316,18 +323,17 @@ target:
   agree within 3 ps, setup at SS and hold at FF, once the expected move of
   the port paths is taken off.
 
-Results of ``make views`` on the R03 layout:
+Results of ``make views`` on the layout of commit a77e29b:
 
-.. refresh: every figure of this table from the final layout
-
-=======================  ============================================================  ======
-Read-back                Figures                                                       Result
-=======================  ============================================================  ======
-layout                   box 223.668 x 222.480 um, 0 shapes in the notch, 6 SRAMs      pass
-abstract and models      993 ports, 40 obstruction rectangles inside the L, 3 models   pass
-constraints and SPEF     0 warnings, 0 unannotated nets, largest gap 0.9 ps            pass
-Gray buses               4 buses, worst delay 134.4 ps, worst spread 42.4 ps           pass
-=======================  ============================================================  ======
+=======================  ===============================================================  ======
+Read-back                Figures                                                          Result
+=======================  ===============================================================  ======
+layout                   box 223.668 x 222.480 um, 0 shapes in the notch, 6 SRAMs         pass
+abstract and models      993 ports on M4 to M7, 40 obstruction rectangles inside the L,   pass
+                         3 models
+constraints and SPEF     0 warnings, 0 unannotated nets, largest gap 1.8 ps               pass
+Gray buses               4 buses, worst delay 137.1 ps, worst spread 47.2 ps              pass
+=======================  ===============================================================  ======
 
 Gray buses
 ----------
@@ -336,24 +342,23 @@ Each lane's write pointer crosses into ``core_clk`` as a 5-bit Gray code,
 bounded by the lane-to-core ``set_max_delay`` of 600 ps in the SDC's section
 CROSSINGS. The report reads that exception and its reason from the source
 file, and fails on a bus over a limit or on anything it can't read. It also
-searched every two-flop synchronizer of the layout and every flop named for a
-Gray code. Only the four write pointers cross as Gray buses, and the other
-synchronizers carry separate levels. Summary of ``rob_rx_gray_buses.rpt``
-(``make views`` on the R03 layout, commit a0fe1e8), against 600 ps and 60 ps:
-
-.. refresh: Gray bus summary from the final layout
+searched every two-flop synchronizer of the layout (17, with 44 first stages)
+and every flop named for a Gray code (40). Only the four write pointers cross
+as Gray buses, and the other synchronizers carry separate levels. Summary of
+``rob_rx_gray_buses.rpt`` (``make views`` on the layout of commit a77e29b),
+against 600 ps and 60 ps:
 
 ================  ======  ========  =========  =================
 Bus               Corner  Delay ps  Spread ps  Clocked spread ps
 ================  ======  ========  =========  =================
-u_eb0.write_gray  SS      114.8     25.1       25.1
-u_eb0.write_gray  FF      56.4      10.8       10.9
-u_eb1.write_gray  SS      134.4     42.4       42.4
-u_eb1.write_gray  FF      63.9      17.2       17.3
-u_eb2.write_gray  SS      105.6     15.6       15.6
-u_eb2.write_gray  FF      52.6      6.8        6.8
-u_eb3.write_gray  SS      94.6      6.5        5.7
-u_eb3.write_gray  FF      47.7      2.8        2.0
+u_eb0.write_gray  SS      96.8      6.7        6.6
+u_eb0.write_gray  FF      48.9      2.8        2.7
+u_eb1.write_gray  SS      96.8      5.1        4.8
+u_eb1.write_gray  FF      49.3      2.4        2.5
+u_eb2.write_gray  SS      137.1     47.2       47.1
+u_eb2.write_gray  FF      67.2      21.2       21.1
+u_eb3.write_gray  SS      92.6      2.5        2.4
+u_eb3.write_gray  FF      46.9      1.2        1.3
 ================  ======  ========  =========  =================
 
 The clocked spread also counts the clock skew inside the launching and the
@@ -362,9 +367,6 @@ capturing registers.
 Open items
 ==========
 
-* The pins move to two layers on each edge, and the east pins over about
-  160 um. The pin map, the arrivals and every figure marked for refresh must
-  be taken again from the final layout.
 * The abstract's SIZE is the bounding box, and the kit has no overlap layer
   to describe the L. The chip's overlap check must follow the obstructions.
 * The delivered SDC is exact for setup at SS and hold at FF only.
@@ -372,15 +374,19 @@ Open items
   enable is held at 1, so its read-back leaves the 8,896 endpoints behind the
   gates untimed, with the delivered and the source constraints alike.
   Sign-off times them.
-* The timing models are written for mode func only. The model writer leaves
-  out path exceptions given with ``-through`` or ``-to``, so a model may be
-  tighter than the block.
+* The timing models are written for mode func only, so ``scan_en``, which
+  func holds at 0, has no arc in them. The model writer leaves out path
+  exceptions given with ``-through`` or ``-to``, so a model may be tighter
+  than the block.
 * ``s_axi_wdata[6:5]`` reach nothing inside the block, because those bits
   of every register are unused, so the models have no arc for them.
 * The pair ``cfg_clk`` and ``core_clk`` was read for hold at FF only. Hold
-  between them at SS is unread.
+  between them at SS is bounded only by sign-off's worst hold at SS
+  (21.1 ps).
 * The SRAMs have typical views and no layout. Timing, power and IR drop that
   rest on them are estimates, and the GDS holds them empty.
 * The IR figures take every M9 strap as an ideal source. The chip's drop to
   the straps comes on top.
-* Hold has 8.6 ps of margin at sign-off (R03).
+* Hold has 9.2 ps of margin at sign-off (R04), at FF, and setup 84.2 ps at
+  SS. The hold ECO after routing added one buffer at each endpoint that read
+  under 11 ps at SS or FF (46 endpoints).

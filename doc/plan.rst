@@ -398,7 +398,8 @@ core period in about 190 ns.
 The testbench's overflow run steps each link to 7, 8, 8.5, 8.75, 9, 10 and 11
 blocks with either lane late, at both signs of the offset, and checks every
 step for unflagged loss. We ran it with its own seed and with seeds 1 to 20
-(``+test=overflow +seed=N``), each seed giving new lane phases, at EB_DEPTH 10:
+(``+test=overflow +seed=N``), each seed giving new lane phases, at EB_DEPTH 10,
+on the bench and RTL of commit a77e29b:
 
 =======================  ==============  =====================  ===================
 Skew (blocks)            Steps per skew  Leading lane overflow  Loss without a flag

@@ -3,16 +3,16 @@ rob_rx,bench_cycles,14579
 rob_rx,bench_drain_pkts_per_kcycle,996.1
 rob_rx,bench_release_latency_cycles,6
 rob_rx,bench_sustained_pkts_per_kcycle,303
-rob_rx,cell_area_um2,9387.86
+rob_rx,cell_area_um2,9530.93
 rob_rx,core_area_um2,48802.6
 rob_rx,die_area_um2,49761.7
 rob_rx,excepted_endpoints,5448
 rob_rx,exceptions,14
-rob_rx,hold_slack_ns,0.008647
+rob_rx,hold_slack_ns,0.009154
 rob_rx,max_delays_ns,0.6
 rob_rx,period_ns,0.941176
-rob_rx,power_mw,61.0207
-rob_rx,setup_slack_ns,0.053304
+rob_rx,power_mw,61.7031
+rob_rx,setup_slack_ns,0.084163
 rob_rx,synth_cells,42740
 rob_rx,timed_endpoints,55322
-rob_rx,wire_length_um,558034
+rob_rx,wire_length_um,563327

@@ -5,6 +5,7 @@ include flow/sim.mk
 include flow/reports.mk
 include flow/views.mk
 -include model/model.mk
+include tests/formal/formal.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/rob_rx.toml
@@ -13,11 +14,11 @@ CI_DIR  := build/ci
 .DEFAULT_GOAL := test
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources (with coverage and mutants), the layout through placement, the equivalence
-# of the placed netlist with the RTL, the early sign-off on the placed DEF and
-# the floorplan and scan targets.
+# Function checks on the sources (with coverage and mutants), the proofs behind two surviving mutants,
+# the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off on
+# the placed DEF and the floorplan and scan targets.
 .PHONY: test function early equiv-place constraints-place
-test: function place constraints-place equiv-place early check-layout
+test: function mutant-proofs place constraints-place equiv-place early check-layout
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function

@@ -883,7 +883,7 @@ Number  Change                                      Answer
 23      ``u_eb1`` leaves its restart hold one edge  Not caught. The lane counts as locked a
         after the acknowledge instead of after its  few ns earlier after a core reset, and
         fall                                        rd_restart does not pulse, which the proof
-                                                    for mutant 99 shows to be harmless.
+                                                    restart_b below shows to be harmless.
 98      the skid's third phase check in ``u_eb3``   Not caught. The occupancy test flagged
         is never used                               every one of 1,065 overflows in the runs
                                                     before or with the phase check.
@@ -898,6 +898,51 @@ with SymbiYosys (abc pdr) at EB_DEPTH 10 with every input free, the lane clock
 between one and two core periods at any phase, and every reset held for at
 least the 16 ns minimum. Without the clock bound the property for the cycle
 after the pulse fails.
+
+We repeat these proofs with ``make mutant-proofs``, from the harnesses in
+``tests/formal``. The mutant 7 copy of ``link_deskew`` is made under
+``build/formal`` by a patch to ``rtl/link_deskew.sv``, so it follows the RTL,
+and a patch that no longer applies exactly stops the target. Mutant 99 needs
+no copy, because ``u_eb2.rd_restart`` drives only ``u_deskew1.a_restart``,
+which the miter ties to 0 in the changed copy. The deskew miter starts in core
+reset and assumes of each lane exactly the four buffer properties below. The
+target fails unless every proof and cover passes and every negative run fails,
+so an error, a time-out or an unknown result also fails it. The proofs and the
+buffer negative run use abc pdr, and the deskew negative runs and both covers
+use smtbmc with Yices.
+
+==================================  ===============================================  ========
+Run                                 Shows                                            Expected
+==================================  ===============================================  ========
+deskew mutant7                      every output of the mutant 7 copy equals the     pass
+                                    original's
+deskew mutant99                     the same with ``a_restart`` of the copy at 0     pass
+deskew restart_b                    the same with ``b_restart`` of the copy at 0,    pass
+                                    which covers ``u_eb1`` and ``u_eb3``
+buffer restart_empty                no head in the cycle of a ``rd_restart`` pulse   pass
+buffer restart_unlocked             lock was low in the cycle before the pulse       pass
+buffer after_restart_empty          no head in the cycle after the pulse             pass
+buffer head_holds                   a head that is not popped stays, with its data,  pass
+                                    unless the lane overflows or loses lock or the
+                                    core resets
+deskew mutant7_free_b_head          without the head assumption on lane B, an        fail
+                                    output of the mutant 7 copy differs
+deskew mutant99_free_after_restart  without the assumption for the cycle after the   fail
+                                    pulse, an output of the copy differs
+buffer free_clocks_after_restart    without the clock bound, a head can show in the  fail
+                                    cycle after the pulse
+deskew cover                        acquisition with lane B three blocks ahead,      pass
+                                    acquisition after a lane A restart, a link word
+                                    after a lane B restart and a lane B marker head
+                                    held during acquisition
+buffer cover                        a restart pulse after the first reset, and a     pass
+                                    head held while the lane is locked
+==================================  ===============================================  ========
+
+The buffer runs check the properties from the sixth core edge, inside the
+first reset, while the miter assumes them from its second cycle. This holds
+because the miter starts from any state with a reset of one cycle, which a
+late cycle of the block's longer reset matches.
 
 Reference model
 ---------------

@@ -161,27 +161,57 @@ chip balances its clock to that arrival. The budgets are those of the interface
 notes: 420 ps on the lanes, 470 ps on ``out_*``, 850 ps on the AXI ports and
 1.5 ns on the scan ports in shift, with 0 ps as the earliest arrival.
 
-The delivered SDC writes them as plain numbers against the arrivals above:
+The arrivals differ by up to 122 ps between SS and FF (``core_clk`` late
+mean), so one set of numbers cannot be exact at every corner. We deliver the
+constraints as one file for each mode and corner, and each file writes the
+budgets as plain numbers against the arrivals of its own corner:
 
-* an input's ``-max`` delay is the budget plus the late mean at SS, and its
-  ``-min`` delay 0 plus the early mean at FF;
-* an output's ``-max`` delay is the budget less the late mean at SS, and its
-  ``-min`` delay 0 less the early mean at FF.
+* an input's ``-max`` delay is the budget plus the late mean, and its
+  ``-min`` delay 0 plus the early mean;
+* an output's ``-max`` delay is the budget less the late mean, and its
+  ``-min`` delay 0 less the early mean.
 
-For example ``rx_data0`` gets ``-max 602.22`` (420 + 182.22) and ``-min
-90.28``, and ``out_data`` gets ``-max 163.74`` (470 - 306.26) and ``-min
--157.92``. The late mean is used for setup and the early one for hold
-because the timer takes a reference register's arrival the same way, and the
-read-back confirms it: in func, the worst port paths of the delivered SDC
-differ by at most 1.8 ps from those of the source constraints.
+The late mean is used for setup and the early one for hold because the timer
+takes a reference register's arrival the same way. The means are read at
+that corner alone, in mode func, and mode shift takes the same ones, since
+its clock tree is the same. Each file's header lists them.
 
-Note that the numbers are exact only for setup at SS and hold at FF. At
-another corner the written arrival is that of SS or FF, so hold at SS is too
-pessimistic for inputs and too optimistic for outputs, by the difference of
-the early means at SS and FF. That is 59 to 75 ps on the lanes, 101 ps on
-``core_clk`` and 108 ps on ``cfg_clk``. A chip that times other pairs of
-corner and check must recount the delays from the arrival table at the top
-of the SDC, which lists all three corners.
+============================  =====  ====================
+File                          Mode   Checks it serves
+============================  =====  ====================
+``rob_rx_func_slow.sdc``      func   setup and hold at SS
+``rob_rx_func_typical.sdc``   func   setup and hold at TT
+``rob_rx_func_fast.sdc``      func   setup and hold at FF
+``rob_rx_shift_slow.sdc``     shift  setup and hold at SS
+``rob_rx_shift_typical.sdc``  shift  setup and hold at TT
+``rob_rx_shift_fast.sdc``     shift  setup and hold at FF
+============================  =====  ====================
+
+A file is exact for both checks at its own corner and must not be used at
+another one. Each corner is timed in a session of its own, with its own file.
+Taken at the wrong corner, a file is off by the difference of the means and
+is optimistic in one of the two checks. With the FF file at SS, for example,
+hold on the AXI outputs would read 108 ps better than it is.
+
+The ``out_data`` delays of mode func show the counting. The lanes go the
+same way, ``rx_data0`` getting ``-max 602.22`` (420 + 182.22) and ``-min
+149.59`` at SS.
+
+======  ============================  =============================
+Corner  ``-max``                      ``-min``
+======  ============================  =============================
+SS      163.74 (470 - 306.26)         -258.70 (0 - 258.70)
+TT      242.02 (470 - 227.98)         -194.17 (0 - 194.17)
+FF      285.80 (470 - 184.20)         -157.92 (0 - 157.92)
+======  ============================  =============================
+
+We deliver no copy without a corner. One that is pessimistic at every corner
+would need the largest late mean for an input's ``-max``, the smallest late
+mean for an output's ``-max``, the smallest early mean for an input's
+``-min`` and the largest early mean for an output's ``-min``. For ``out_*``
+that is ``-max 285.80`` at SS, 122.1 ps tighter than the exact 163.74, while
+the worst ``out_*`` setup path has only 108.5 ps at SS. Such a copy would show
+a setup miss that the block does not have.
 
 Resets
 ======
@@ -277,63 +307,108 @@ Views
 
 ``make views`` builds the views from the final layout into ``build/views``.
 ``PNR_DIR`` and ``VIEW_DIR`` move the layout it reads and the folder it
-writes. Each timing view comes from a session of its own corner.
+writes. Each timing view comes from a session of its own corner, because with
+several corners loaded a fast view gets slow delays. Each target depends on
+the files that it reads, so a rerun redoes only the views whose inputs
+changed.
 
-==================================  ==============================================================
-File                                Contents
-==================================  ==============================================================
-``rob_rx.gds``                      routed layout, the SRAMs as empty cells
-``rob_rx.lef``                      abstract, pins, obstructions cut back to the L
-``rob_rx.v``                        final netlist, with taps, fillers and decaps as cells
-``rob_rx_func.sdc``                 delivered constraints of mode func, flat and standing alone
-``rob_rx_shift.sdc``                delivered constraints of mode shift
-``rob_rx_func_model.sdc``           the same without driving cells, for the timing models
-``rob_rx_shift_model.sdc``          the same for shift
-``rob_rx_slow.lib`` and so on       timing model of each corner (slow, typical, fast), mode func
-``rob_rx_slow.spef`` and so on      extracted parasitics of each corner
-``rob_rx_gray_buses.rpt``           every Gray bus, bit by bit, at SS and FF
-``read_back/layout.rpt``            read-back of the GDS
-``read_back/abstract.rpt``          read-back of the abstract and the timing models
-``read_back/timing.rpt``            read-back of the netlist, the SPEF and both SDCs
-==================================  ==============================================================
+========================================  ============================================================
+File                                      Contents
+========================================  ============================================================
+``rob_rx.gds``                            routed layout, the SRAMs as empty cells
+``rob_rx.lef``                            abstract, pins, obstructions cut back to the L
+``rob_rx.v``                              final netlist, with taps, fillers and decaps as cells
+``rob_rx_slow.spef`` and so on            extracted parasitics of each corner (slow, typical, fast)
+``rob_rx_func_slow.sdc`` and so on        constraints of each mode and corner, flat (see Port budgets)
+``rob_rx_func_slow_model.sdc`` and so on  the same without driving cells, for the timing models
+``rob_rx_func_slow.lib`` and so on        timing model of each mode (func, shift) and corner
+``rob_rx_gray_buses.rpt``                 every Gray bus, bit by bit, at SS and FF
+``read_back/layout.rpt``                  read-back of the GDS
+``read_back/abstract.rpt``                read-back of the abstract and the six timing models
+``read_back/timing.rpt``                  read-back of the netlist, the SPEF and every SDC
+========================================  ============================================================
 
 The delivered SDC sources nothing. It unrolls the loops and conditions of the
 source constraints, writes the port budgets as numbers, and keeps each
 command's comment from the source above it, so every exception carries its
-written reason. Its header gives the arrival table and how it was counted.
-The model copies leave out ``set_driving_cell``, because a driver on a clock
-pin would be counted into every arc of the model.
+written reason. Its header gives its corner's arrivals and how they were
+counted. The model copies leave out ``set_driving_cell``, because a driver on
+a clock pin would be counted into every arc of the model.
 
-Every view is read back once by the open tools, and a failed read stops the
-target:
+Each model is written in a session of its own mode and corner from the model
+copy of that mode and corner, so the chip can time scan shift through the
+block with ``rob_rx_shift_*.lib``. Note that ``scan_en`` has no arc in either
+mode's models, since each mode holds it by case analysis. In the shift models
+every ``scan_in`` has a setup and a hold arc and every ``scan_out`` a
+clock-to-output arc to the clock of its chain. The model writer leaves out
+path exceptions given with ``-through`` or ``-to``, so a model may be tighter
+than the block.
+
+Every delivered file is read back by the open tools, and a failed read stops
+the target:
 
 * KLayout reads the GDS, which must have ``rob_rx`` as its only top cell,
   the die box as its extent, no shape outside the L, and exactly the two SRAM
   masters as empty cells.
-* OpenROAD reads the abstract and the three models into a small top that
-  instantiates the block with every port connected. The macro must have the
-  die's size, a LEF and a Liberty pin of the right direction for every port,
-  obstructions only inside the L, a setup or clock-to-output arc on every
-  connected port with a budget, and timed paths through the model at every
-  corner.
+* OpenROAD reads the abstract and the three models of one mode into a small
+  top that instantiates the block with every port connected, one session for
+  each mode. The macro must have the die's size, a LEF and a Liberty pin of
+  the right direction for every port, and obstructions only inside the L. The
+  session must give no timer warning, and paths through the model must time
+  at every corner. Each model file must also name its mode and corner and have
+  a setup or clock-to-output arc on every connected port with a budget in its
+  mode (``rx_data*``, ``out_*`` and ``s_axi_*`` in func, ``scan_in`` and
+  ``scan_out`` in shift).
 * sta reads the netlist and each corner's SPEF with the kit's Liberty, once
-  with the delivered SDC and once with the source constraints. Every read
-  must be free of warnings, every loaded net annotated, and the worst slack of
-  every path group, of the port paths and of the paths between clocks must
-  agree within 3 ps, setup at SS and hold at FF, once the expected move of
-  the port paths is taken off.
+  with the delivered SDC of each mode at that corner and once with the source
+  constraints of the mode. Every read must be free of warnings and every
+  loaded net annotated. For setup and for hold, the worst slack of every path
+  group, of the port paths and of the paths between clocks must agree within
+  3 ps, once the expected move of the port paths is taken off. Each model copy
+  must be its delivered copy less the ``set_driving_cell`` lines.
 
-Results of ``make views`` on the layout of commit a77e29b:
+The expected move comes from the reference register. The source constraints
+count from the register nearest the mean that the open timer sees. In shift
+that timer passes no edge through a clock gate whose test enable is held at 1,
+so its mean leaves out the gated registers and differs from the delivered one
+by up to 5.9 ps. The port paths move by that difference, and the read-back
+takes it off. Sign-off times the gated registers.
+
+Results of ``make views`` on the layout of release 1.0, commit 9fb8d1a:
 
 =======================  ===============================================================  ======
 Read-back                Figures                                                          Result
 =======================  ===============================================================  ======
 layout                   box 223.668 x 222.480 um, 0 shapes in the notch, 6 SRAMs         pass
 abstract and models      993 ports on M4 to M7, 40 obstruction rectangles inside the L,   pass
-                         3 models
-constraints and SPEF     0 warnings, 0 unannotated nets, largest gap 1.8 ps               pass
+                         6 models read with no warning, every budgeted port with an arc
+                         (940 in func, 40 in shift)
+constraints and SPEF     12 sessions, 0 warnings, 0 unannotated nets, largest gap 1.8 ps  pass
 Gray buses               4 buses, worst delay 137.1 ps, worst spread 47.2 ps              pass
 =======================  ===============================================================  ======
+
+The worst slack with each delivered SDC, and the largest gap against the
+source constraints once the expected move is taken off:
+
+=====  ======  ============  ===========  ===========
+Mode   Corner  Setup (ps)    Hold (ps)    Gap (ps)
+=====  ======  ============  ===========  ===========
+func   SS      73.5          23.7         1.8
+func   TT      200.2         15.7         0.8
+func   FF      250.3         11.0         0.7
+shift  SS      180.6         25.3         0.6
+shift  TT      316.3         16.6         0.4
+shift  FF      389.8         9.5          0.2
+=====  ======  ============  ===========  ===========
+
+In shift these leave out the 8,896 endpoints behind the clock gates, which
+sign-off times.
+
+Each read-back was seen to fail on a bad input in the same run's folder: a
+shape added in the notch of the GDS, a missing shift model, a shift model
+without the arcs of ``scan_in[3]``, a model SDC taken from another corner, a
+``rx_data2`` budget raised by 5 ps in the TT copy (and its model copy), and
+the FF SPEF cut at 60% of its length.
 
 Gray buses
 ----------
@@ -345,8 +420,8 @@ file, and fails on a bus over a limit or on anything it can't read. It also
 searched every two-flop synchronizer of the layout (17, with 44 first stages)
 and every flop named for a Gray code (40). Only the four write pointers cross
 as Gray buses, and the other synchronizers carry separate levels. Summary of
-``rob_rx_gray_buses.rpt`` (``make views`` on the layout of commit a77e29b),
-against 600 ps and 60 ps:
+``rob_rx_gray_buses.rpt`` (``make views`` on the layout of release 1.0,
+commit 9fb8d1a), against 600 ps and 60 ps:
 
 ================  ======  ========  =========  =================
 Bus               Corner  Delay ps  Spread ps  Clocked spread ps

@@ -1,6 +1,7 @@
 # SETTINGS
 set source_sdc [file normalize $::env(VIEW_SDC)]
 set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set output $::env(VIEW_OUT)
 set model_output $::env(VIEW_MODEL_OUT)
 set layout $::env(VIEW_LAYOUT)
@@ -8,46 +9,43 @@ set signoff_sdc [file normalize $::env(VIEW_SIGNOFF_SDC)]
 set constraint_dir [file dirname $source_sdc]
 
 # CLOCK ARRIVALS
-# One file per corner from the parasitics step of flow/views.tcl, with lines
-# "clock NAME REGISTERS EARLY LATE" in ps and a closing "end".
+# The file of this corner from the parasitics step of flow/views.tcl, with
+# lines "clock NAME REGISTERS EARLY LATE" in ps and a closing "end".
+set arrivals_file $::env(VIEW_ARRIVALS)
 set arrivals [dict create]
 set registers [dict create]
-foreach {corner path} $::env(VIEW_ARRIVALS) {
-  set handle [open $path]
-  set lines [split [string trim [read $handle]] \n]
-  close $handle
-  if {[lindex $lines end] ne "end"} {
-    error "$path: no end line, the session stopped early"
-  }
-  foreach line [lrange $lines 0 end-1] {
-    if {[llength $line] != 5 || [lindex $line 0] ne "clock"} {
-      error "$path: unknown line '$line'"
-    }
-    lassign $line - clock count early late
-    if {![string is double -strict $early] || ![string is double -strict $late] || $count < 1} {
-      error "$path: no arrival for $clock"
-    }
-    dict set arrivals $corner $clock [list $early $late]
-    dict set registers $corner $clock $count
-  }
+set handle [open $arrivals_file]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+if {[lindex $lines end] ne "end"} {
+  error "$arrivals_file: no end line, the session stopped early"
 }
-foreach corner {slow fast} {
-  if {![dict exists $arrivals $corner]} {
-    error "no clock arrivals for the $corner corner"
+foreach line [lrange $lines 0 end-1] {
+  if {[llength $line] != 5 || [lindex $line 0] ne "clock"} {
+    error "$arrivals_file: unknown line '$line'"
   }
+  lassign $line - clock count early late
+  if {![string is double -strict $early] || ![string is double -strict $late] || $count < 1} {
+    error "$arrivals_file: no arrival for $clock"
+  }
+  dict set arrivals $clock [list $early $late]
+  dict set registers $clock $count
+}
+if {![dict size $arrivals]} {
+  error "$arrivals_file: no clock"
 }
 
 # Input budgets count forward from the clock at the registers and output
 # budgets back from it. The timer takes a reference register's late arrival
 # for setup and its early arrival for hold, so max delays add the late mean
-# at the slow corner and min delays the early mean at the fast corner.
+# and min delays the early mean, both of this corner.
 proc budget {direction side clock delay} {
-  global arrivals
-  if {$side eq "max"} {
-    set arrival [lindex [dict get $arrivals slow $clock] 1]
-  } else {
-    set arrival [lindex [dict get $arrivals fast $clock] 0]
+  global arrivals arrivals_file
+  if {![dict exists $arrivals $clock]} {
+    error "$arrivals_file: no arrival for $clock"
   }
+  lassign [dict get $arrivals $clock] early late
+  set arrival [expr {$side eq "max" ? $late : $early}]
   if {$direction eq "input"} {
     return [format %.2f [expr {$delay + $arrival}]]
   }
@@ -258,34 +256,12 @@ proc section_above {path line} {
 }
 
 # DELIVERED CONSTRAINTS
-proc arrival_table {} {
-  global arrivals registers
-  set rows {}
-  foreach clock [lsort [dict keys [dict get $arrivals slow]]] {
-    set row [format "#   %-9s %9s" $clock [dict get $registers slow $clock]]
-    foreach corner {slow typical fast} {
-      if {![dict exists $arrivals $corner $clock]} {
-        continue
-      }
-      lassign [dict get $arrivals $corner $clock] early late
-      append row [format "  %7.1f %7.1f" $early $late]
-    }
-    lappend rows $row
-  }
-  set head [format "#   %-9s %9s" clock registers]
-  foreach corner {slow typical fast} {
-    if {[dict exists $arrivals $corner]} {
-      append head [format "  %15s" "$corner early/late"]
-    }
-  }
-  return [concat [list $head] $rows]
-}
-
 proc write_constraints {path keep_drivers} {
-  global commands exception_commands mode layout source_sdc
+  global commands exception_commands mode corner layout source_sdc arrivals registers
   set out [open $path w]
-  puts $out "# rob_rx constraints of mode $mode for the routed layout $layout, written by make views"
-  puts $out "# from [file tail $source_sdc] and the files it sources, with loops and conditions unrolled."
+  puts $out "# rob_rx constraints of mode $mode at the $corner corner for the routed layout $layout,"
+  puts $out "# written by make views from [file tail $source_sdc] and the files it sources, with loops and"
+  puts $out "# conditions unrolled."
   if {!$keep_drivers} {
     puts $out "# This copy is for the timing models. It has no set_driving_cell, because a driver on a clock"
     puts $out "# port would be counted into every arc of the model."
@@ -293,17 +269,19 @@ proc write_constraints {path keep_drivers} {
   puts $out "#"
   puts $out "# PORT BUDGET ORIGIN"
   puts $out "# Every port budget counts from the mean clock arrival at the registers of its clock. The"
-  puts $out "# arrivals below were read on the routed layout with its extracted parasitics and the source"
-  puts $out "# constraints of mode func (propagated clocks, driving cells and derates), one corner at a time,"
-  puts $out "# as the rising-edge clock arrival at every register clock pin of the clock, averaged over the"
-  puts $out "# registers. SRAM clock pins and clock gates are left out. Each -max delay takes the late mean at"
-  puts $out "# the slow corner and each -min delay the early mean at the fast corner, as the timer takes a"
-  puts $out "# reference register's arrival for setup and for hold. An input delay is the budget plus that"
-  puts $out "# arrival, and an output delay the budget less it. The numbers hold for setup at the slow corner"
-  puts $out "# and hold at the fast one. Times in ps."
+  puts $out "# arrivals below were read at the $corner corner alone, on the routed layout with its extracted"
+  puts $out "# parasitics and the source constraints of mode func (propagated clocks, driving cells and"
+  puts $out "# derates), as the rising-edge clock arrival at every register clock pin of the clock, averaged"
+  puts $out "# over the registers. SRAM clock pins and clock gates are left out. Each -max delay takes the"
+  puts $out "# late mean and each -min delay the early mean, as the timer takes a reference register's"
+  puts $out "# arrival for setup and for hold. An input delay is the budget plus that arrival, and an output"
+  puts $out "# delay the budget less it. Mode shift has the same clock tree and takes the same arrivals."
+  puts $out "# The numbers hold for setup and hold at the $corner corner only. Times in ps."
   puts $out "#"
-  foreach row [arrival_table] {
-    puts $out $row
+  puts $out [format "#   %-9s %9s %7s %7s" clock registers early late]
+  foreach clock [lsort [dict keys $arrivals]] {
+    lassign [dict get $arrivals $clock] early late
+    puts $out [format "#   %-9s %9d %7.1f %7.1f" $clock [dict get $registers $clock] $early $late]
   }
   set section {}
   set commented [dict create]

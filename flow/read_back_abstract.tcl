@@ -2,16 +2,19 @@
 set platform $::env(PLATFORM_DIR)
 set views $::env(VIEW_DIR)
 set top_netlist $::env(VIEW_TOP)
+set mode $::env(VIEW_MODE)
 set output $::env(VIEW_OUT)
 set top rob_rx
 set corners {slow typical fast}
 
 # ABSTRACT AND TIMING MODELS
+# One session a mode, because the two modes' models have the same cell with
+# different arcs.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $views/$top.lef
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/${top}_$corner.lib
+  read_liberty -corner $corner $views/${top}_${mode}_$corner.lib
 }
 
 # SMALL TOP
@@ -19,6 +22,7 @@ read_verilog $top_netlist
 link_design ${top}_top
 
 set out [open $output.new w]
+puts $out "session $mode"
 
 # LEF MACRO
 set master [[ord::get_db] findMaster $top]
@@ -50,7 +54,7 @@ foreach box [$master getObstructions] {
 
 # LIBERTY CELLS
 foreach corner $corners {
-  foreach cell [get_lib_cells -quiet ${top}_$corner/$top] {
+  foreach cell [get_lib_cells -quiet ${top}_${mode}_$corner/$top] {
     foreach pin [get_lib_pins -of_objects $cell] {
       puts $out "lib_pin $corner [get_name $pin] [get_property $pin direction]"
     }
@@ -71,24 +75,34 @@ foreach arc [dict keys $arcs] {
 }
 
 # TIMING THROUGH THE MODEL
-# One input and one output of each clock's interface, with zero outside
-# delay, timed at every corner.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
-create_clock -name rx_clk0 -period 1200 [get_ports rx_clk0]
-set_input_delay 0 -clock rx_clk0 [get_ports {rx_data0[0]}]
-set_input_delay 0 -clock core_clk [get_ports out_ready]
-set_input_delay 0 -clock cfg_clk [get_ports s_axi_awvalid]
-set_output_delay 0 -clock core_clk [get_ports out_valid]
-set_output_delay 0 -clock cfg_clk [get_ports s_axi_rvalid]
+# One input and one output of each clock's interface in the mode, with zero
+# outside delay, timed at every corner.
+if {$mode eq "shift"} {
+  set periods {core_clk 5000 cfg_clk 5000 rx_clk0 5000}
+  set inputs {{scan_in[0]} rx_clk0 {scan_in[8]} cfg_clk {scan_in[9]} core_clk}
+  set outputs {{scan_out[0]} rx_clk0 {scan_out[9]} core_clk}
+} else {
+  set periods {core_clk 1000 cfg_clk 2000 rx_clk0 1200}
+  set inputs {{rx_data0[0]} rx_clk0 out_ready core_clk s_axi_awvalid cfg_clk}
+  set outputs {out_valid core_clk s_axi_rvalid cfg_clk}
+}
+dict for {clock period} $periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
+dict for {port clock} $inputs {
+  set_input_delay 0 -clock $clock [get_ports $port]
+}
+dict for {port clock} $outputs {
+  set_output_delay 0 -clock $clock [get_ports $port]
+}
 foreach corner $corners {
   foreach {delay check} {max setup min hold} {
-    foreach port {rx_data0[0] out_ready s_axi_awvalid} {
+    foreach port [dict keys $inputs] {
       foreach end [find_timing_paths -path_delay $delay -from [get_ports $port] -corner $corner] {
         puts $out [format "path %s %s %s %.3f" $corner $check $port [get_property $end slack]]
       }
     }
-    foreach port {out_valid s_axi_rvalid} {
+    foreach port [dict keys $outputs] {
       foreach end [find_timing_paths -path_delay $delay -to [get_ports $port] -corner $corner] {
         puts $out [format "path %s %s %s %.3f" $corner $check $port [get_property $end slack]]
       }

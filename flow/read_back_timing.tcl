@@ -5,7 +5,6 @@ set corner $::env(VIEW_CORNER)
 set netlist $::env(VIEW_NETLIST)
 set parasitics $::env(VIEW_SPEF)
 set sdc $::env(VIEW_SDC)
-set check $::env(VIEW_CHECK)
 set output $::env(VIEW_OUT)
 set top rob_rx
 
@@ -52,7 +51,7 @@ set_propagated_clock [all_clocks]
 append spef_messages [captured {read_spef $parasitics}]
 
 set out [open $output.new w]
-puts $out "session $mode $corner $check [file tail $sdc]"
+puts $out "session $mode $corner [file tail $sdc]"
 foreach {step messages} [list spef $spef_messages sdc $sdc_messages] {
   foreach line [split $messages \n] {
     if {[regexp {^(Warning|Error)} $line]} {
@@ -88,32 +87,34 @@ foreach line [split $setup_messages \n] {
 puts $out "unconstrained $unconstrained"
 
 # REGISTER ARRIVALS
-# Late at SS and early at FF, over the registers that have a clock arrival in
-# this mode. In shift the timer passes no edge through a clock gate whose test
-# enable is held at 1, so the gated registers drop out of this mean.
+# Early and late, over the registers that have a clock arrival in this mode.
+# In shift the timer passes no edge through a clock gate whose test enable is
+# held at 1, so the gated registers drop out of these means.
 foreach clock [lsort [lmap clk [all_clocks] {get_name $clk}]] {
-  set arrivals {}
+  set early {}
+  set late {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match fakeram* $master] || [string match ICG* $master]} {
       continue
     }
-    set arrival [get_property $pin [expr {$check eq "setup" ? "arrival_max_rise" : "arrival_min_rise"}]]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e30} {
-      lappend arrivals $arrival
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    if {[string is double -strict $min] && [string is double -strict $max] && abs($min) < 1e30 && abs($max) < 1e30} {
+      lappend early $min
+      lappend late $max
     }
   }
-  if {[llength $arrivals]} {
-    puts $out [format "arrival %s %d %.3f" $clock [llength $arrivals] \
-      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  if {[llength $late]} {
+    puts $out [format "arrival %s %d %.3f %.3f" $clock [llength $late] \
+      [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
   }
 }
 
 # WORST SLACK
 # The worst path of every path group, and of the paths from inputs and to
-# outputs alone, which carry the port budgets.
-set delay [expr {$check eq "setup" ? "max" : "min"}]
-proc write_worst {kind ends} {
+# outputs alone, which carry the port budgets, for setup and for hold.
+proc write_worst {check kind ends} {
   global out
   foreach end $ends {
     if {[$end is_path_delay]} {
@@ -128,27 +129,31 @@ proc write_worst {kind ends} {
     if {![string is double -strict $slack]} {
       continue
     }
-    puts $out [format "slack %s %s %.3f %s %s" $kind $group $slack \
+    puts $out [format "slack %s %s %s %.3f %s %s" $check $kind $group $slack \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
 }
-write_worst all [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
 
 set data_inputs [all_inputs -no_clocks]
-write_worst input [find_timing_paths -path_delay $delay -from $data_inputs -group_path_count 1 -endpoint_path_count 1]
-write_worst output [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1 -endpoint_path_count 1]
-
-# Paths between two clocks without an exception, the synchronous pairs
 set clocks [lsort [lmap clk [all_clocks] {get_name $clk}]]
-foreach launch $clocks {
-  foreach capture $clocks {
-    if {$launch eq $capture} {
-      continue
-    }
-    foreach end [find_timing_paths -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] \
-        -group_path_count 1 -endpoint_path_count 1] {
-      if {![$end is_path_delay]} {
-        write_worst "between_$launch" [list $end]
+foreach {delay check} {max setup min hold} {
+  write_worst $check all [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  write_worst $check input [find_timing_paths -path_delay $delay -from $data_inputs -group_path_count 1 \
+    -endpoint_path_count 1]
+  write_worst $check output [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1 \
+    -endpoint_path_count 1]
+
+  # Paths between two clocks without an exception, the synchronous pairs
+  foreach launch $clocks {
+    foreach capture $clocks {
+      if {$launch eq $capture} {
+        continue
+      }
+      foreach end [find_timing_paths -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] \
+          -group_path_count 1 -endpoint_path_count 1] {
+        if {![$end is_path_delay]} {
+          write_worst $check "between_$launch" [list $end]
+        }
       }
     }
   }

@@ -43,14 +43,16 @@ if {$step eq "parasitics"} {
   file rename -force $views/arrivals_$corner.txt.new $views/arrivals_$corner.txt
 }
 
-# TIMING MODEL OF A CORNER
+# TIMING MODEL OF A MODE AND CORNER
 # The model copy of the constraints has no driving cells, because a driver on
 # the clock port would be counted into every arc of the model.
 if {$step eq "model"} {
   set corner [lindex $corners 0]
+  set mode $::env(VIEW_MODE)
   read_spef $views/${top}_$corner.spef
-  read_sdc $views/${top}_func_model.sdc
-  write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+  read_sdc $views/${top}_${mode}_${corner}_model.sdc
+  write_timing_model -library_name ${top}_${mode}_$corner $views/${top}_${mode}_$corner.lib.new
+  file rename -force $views/${top}_${mode}_$corner.lib.new $views/${top}_${mode}_$corner.lib
 }
 
 # ABSTRACT

@@ -126,43 +126,118 @@ def read_lines(path):
 
 
 # ABSTRACT AND TIMING MODELS
+# Ports that carry a budget in each mode. scan_en is held by case analysis in
+# both modes, so no model has an arc from it.
+BUDGETED = {
+    "func": re.compile(r"^(rx_data\d|s_axi_\w+|out_\w+)(\[\d+\])?$"),
+    "shift": re.compile(r"^(scan_in|scan_out)(\[\d+\])?$"),
+}
+HELD = {"scan_en"}
+ARC_TYPES = {"input": "setup_rising", "output": "rising_edge"}
+
+
+def liberty_cell(path):
+    # Library name, cell name and {pin: (direction, {timing types})} of a one-cell model.
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}") from None
+    library = re.search(r"^\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)", text, re.M)
+    cells = re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+    if not library or len(cells) != 1:
+        raise ReportError(f"{path}: not a library of one cell")
+    pins = {}
+    pin = None
+    for line in text.splitlines():
+        match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            pins[pin] = [None, set()]
+            continue
+        match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+        if match and pin is not None and pins[pin][0] is None:
+            pins[pin][0] = match.group(1)
+            continue
+        match = re.match(r"\s*timing_type\s*:\s*\"?(\w+)\"?", line)
+        if match and pin is not None:
+            pins[pin][1].add(match.group(1))
+    if text.rstrip()[-1:] != "}":
+        raise ReportError(f"{path}: the file stops before its closing brace")
+    return library.group(1), cells[0], {name: (direction, types) for name, (direction, types) in pins.items()}
+
+
+def abstract_session(path):
+    session = {"mode": None, "master": None, "lef_pins": {}, "lib_pins": defaultdict(dict), "instance": None,
+               "arcs": defaultdict(set), "paths": [], "obstructions": []}
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split()
+        kind = fields[0] if fields else ""
+        if kind == "session" and len(fields) == 2:
+            session["mode"] = fields[1]
+        elif kind == "master" and len(fields) == 6:
+            session["master"] = fields[1:]
+        elif kind == "lef_pin" and len(fields) in (5, 6):
+            session["lef_pins"][fields[1]] = (fields[2], fields[3], int(fields[4]),
+                                              fields[5] if len(fields) == 6 else "")
+        elif kind == "lib_pin" and len(fields) == 4:
+            session["lib_pins"][fields[1]][fields[2]] = fields[3]
+        elif kind == "instance" and len(fields) == 3:
+            session["instance"] = (fields[1], int(fields[2]))
+        elif kind == "arc" and len(fields) == 4:
+            session["arcs"][fields[1]].add((fields[2], fields[3]))
+        elif kind == "obstruction" and len(fields) == 6:
+            session["obstructions"].append((fields[1], *[float(value) for value in fields[2:]]))
+        elif kind == "path" and len(fields) == 5:
+            session["paths"].append((fields[1], fields[2], fields[3], float(fields[4])))
+        else:
+            raise ReportError(f"{path}:{number}: unknown record '{line[:60]}'")
+    if session["mode"] is None:
+        raise ReportError(f"{path}: no session line")
+    return session
+
+
 def check_abstract(arguments):
     lines_out = [title("Abstract and timing models read back"), ""]
     failures = []
     try:
         bits = port_bits(netlist_ports(arguments.netlist, arguments.top))
         polygon, box = die_outline(arguments.def_file)
-        master = None
-        lef_pins = {}
-        lib_pins = defaultdict(dict)
-        instance = None
-        arcs = defaultdict(set)
-        paths = []
-        obstructions = []
-        for number, line in enumerate(read_lines(arguments.records), 1):
-            fields = line.split()
-            kind = fields[0]
-            if kind == "master" and len(fields) == 6:
-                master = fields[1:]
-            elif kind == "lef_pin" and len(fields) in (5, 6):
-                lef_pins[fields[1]] = (fields[2], fields[3], int(fields[4]), fields[5] if len(fields) == 6 else "")
-            elif kind == "lib_pin" and len(fields) == 4:
-                lib_pins[fields[1]][fields[2]] = fields[3]
-            elif kind == "instance" and len(fields) == 3:
-                instance = (fields[1], int(fields[2]))
-            elif kind == "arc" and len(fields) == 4:
-                arcs[fields[1]].add((fields[2], fields[3]))
-            elif kind == "obstruction" and len(fields) == 6:
-                obstructions.append((fields[1], *[float(value) for value in fields[2:]]))
-            elif kind == "path" and len(fields) == 5:
-                paths.append((fields[1], fields[2], fields[3], float(fields[4])))
-            else:
-                raise ReportError(f"{arguments.records}:{number}: unknown record '{line[:60]}'")
-    except (ReportError, ValueError) as error:
+        sessions = {}
+        for path in arguments.records:
+            session = abstract_session(path)
+            sessions[session["mode"]] = session
+        # The timer's own warnings, such as an arc that one corner's model lacks
+        warnings = []
+        for path in arguments.logs:
+            with open(path) as handle:
+                warnings += [line.strip() for line in handle if re.match(r"^\[(WARNING|ERROR) ", line)]
+        models = {}
+        for path in arguments.libs:
+            match = re.search(rf"{arguments.top}_(\w+?)_(\w+)\.lib$", path)
+            if not match:
+                raise ReportError(f"{path}: not a {arguments.top}_MODE_CORNER.lib file")
+            models[match.groups()] = (path, *liberty_cell(path))
+    except (ReportError, ValueError, OSError) as error:
         print(f"FAIL abstract read-back: {error}")
         return 1
+    for mode in arguments.modes:
+        if mode not in sessions:
+            failures.append(f"no read-back session of mode {mode}")
+        for corner in arguments.corners:
+            if (mode, corner) not in models:
+                failures.append(f"no model of mode {mode} at {corner}")
+    if not sessions:
+        print("FAIL abstract read-back: no read-back session")
+        return 1
+    if warnings:
+        failures.append(f"{len(warnings)} warnings from the timer, the first '{warnings[0][:100]}'")
 
-    # Macro
+    # Macro, from the first session, since every session reads the same abstract
+    first = sessions[sorted(sessions)[0]]
+    master = first["master"]
+    obstructions = first["obstructions"]
+    lef_pins = first["lef_pins"]
     if master is None:
         failures.append("the abstract has no macro")
         master = ["-", "0", "0", "-", "0"]
@@ -202,48 +277,69 @@ def check_abstract(arguments):
         if pin in lef_pins:
             layers[lef_pins[pin][3]] += 1
 
-    # Liberty per corner
-    corners = ["slow", "typical", "fast"]
-    for corner in corners:
-        pins = lib_pins.get(corner, {})
-        if not pins:
-            failures.append(f"no Liberty cell {arguments.top} read at {corner}")
-            continue
-        absent = sorted(set(bits) - set(pins))
-        if absent:
-            failures.append(f"{len(absent)} ports without a Liberty pin at {corner}, the first {absent[0]}")
-        other = sorted(pin for pin in bits if pin in pins and pins[pin] != bits[pin])
-        if other:
-            failures.append(f"{len(other)} Liberty pins of another direction at {corner}, the first {other[0]}")
-
-    # Arcs
-    if instance is None or instance[0] != arguments.top or instance[1] != len(bits):
-        failures.append(f"the top's instance is {instance}, not {arguments.top} with {len(bits)} pins")
-    # A port with a budget needs an arc, unless the design leaves it unconnected.
+    # Each model as the timer read it, and as the file stands
     connected = connected_names(arguments.netlist)
-    budgeted = [pin for pin in bits if re.match(r"^(rx_data\d|s_axi_\w+|out_\w+)(\[\d+\])?$", pin)]
-    checks = {"input": "setup", "output": "Reg_Clk_to_Q"}
-    no_arc = sorted(pin for pin in budgeted if not any(role == checks[bits[pin]] for _, role in arcs.get(pin, ())))
-    unconnected = [pin for pin in no_arc if pin not in connected]
-    no_arc = [pin for pin in no_arc if pin in connected]
-    if no_arc:
-        failures.append(f"{len(no_arc)} ports with a budget and no arc in the model, the first {no_arc[0]}")
-    unarced = sorted(pin for pin in bits if pin not in arcs and pin not in budgeted)
+    model_rows = []
+    path_rows = []
+    unconnected = set()
+    for mode in arguments.modes:
+        session = sessions.get(mode)
+        budgeted = [pin for pin in bits if BUDGETED[mode].match(pin)]
+        for corner in arguments.corners:
+            if (mode, corner) not in models:
+                continue
+            path, library, cell, pins = models[(mode, corner)]
+            label = f"mode {mode} at {corner}"
+            if library != f"{arguments.top}_{mode}_{corner}" or cell != arguments.top:
+                failures.append(f"{path}: library {library} with cell {cell}")
+            read = session["lib_pins"].get(corner, {}) if session else {}
+            if not read:
+                failures.append(f"no Liberty cell {arguments.top} read for {label}")
+            absent = sorted(set(bits) - set(read))
+            if read and absent:
+                failures.append(f"{len(absent)} ports without a Liberty pin for {label}, the first {absent[0]}")
+            other = sorted(pin for pin in bits if pin in read and read[pin] != bits[pin])
+            if other:
+                failures.append(f"{len(other)} Liberty pins of another direction for {label}, the first {other[0]}")
+            # A port with a budget needs an arc, unless the design leaves it unconnected.
+            no_arc = sorted(pin for pin in budgeted if ARC_TYPES[bits[pin]] not in pins.get(pin, (None, set()))[1])
+            unconnected |= {pin for pin in no_arc if pin not in connected}
+            no_arc = [pin for pin in no_arc if pin in connected]
+            if no_arc:
+                failures.append(f"{len(no_arc)} ports with a budget and no arc for {label}, the first {no_arc[0]}")
+            held = sorted(pin for pin in HELD if pins.get(pin, (None, set()))[1])
+            unarced = sorted(pin for pin in bits if not pins.get(pin, (None, set()))[1])
+            types = defaultdict(int)
+            for _, pin_types in pins.values():
+                for timing_type in pin_types:
+                    types[timing_type] += 1
+            model_rows.append([mode, corner, library, len([pin for pin in read if pin in bits]),
+                               len(budgeted) - len(no_arc), ", ".join(f"{kind} {count}" for kind, count
+                                                                       in sorted(types.items())),
+                               ", ".join(unarced[:4]) + (", ..." if len(unarced) > 4 else "") or "none"])
+            if held:
+                failures.append(f"{', '.join(held)} has an arc for {label}, though case analysis holds it")
+        if session is None:
+            continue
+        instance = session["instance"]
+        if instance is None or instance[0] != arguments.top or instance[1] != len(bits):
+            failures.append(f"the top's instance in mode {mode} is {instance}, not {arguments.top} with "
+                            f"{len(bits)} pins")
+        probes = sorted({port for _, _, port, _ in session["paths"]})
+        for corner in arguments.corners:
+            for check in ("setup", "hold"):
+                found = {port for path_corner, path_check, port, _ in session["paths"]
+                         if path_corner == corner and path_check == check}
+                if len(probes) < 5 or found != set(probes):
+                    failures.append(f"mode {mode}: {len(found)} of {max(5, len(probes))} top paths through the "
+                                    f"model found for {check} at {corner}")
+        path_rows += [[mode, corner, check, port, f"{slack:.1f}"] for corner, check, port, slack in session["paths"]]
 
-    # Paths in the top
-    for corner in corners:
-        for check in ("setup", "hold"):
-            found = [path for path in paths if path[0] == corner and path[1] == check]
-            if len(found) < 5:
-                failures.append(f"{len(found)} of 5 top paths through the model found for {check} at {corner}")
-
-    roles = defaultdict(int)
-    for pin_arcs in arcs.values():
-        for _, role in pin_arcs:
-            roles[role] += 1
     lines_out.append(f"Abstract {arguments.lef}, models {', '.join(arguments.libs)}, netlist {arguments.netlist}, "
-                     f"outline from {arguments.def_file}. The open timer read the abstract and the three models "
-                     f"and linked them into a top that instantiates {arguments.top} with every port connected.")
+                     f"outline from {arguments.def_file}. In one session for each mode, the open timer read the "
+                     f"abstract and the mode's three models and linked them into a top that instantiates "
+                     f"{arguments.top} with every port connected. The arcs of each model are also read from its "
+                     f"file.")
     lines_out.append("")
     rows = [["macro", f"{name}, class {kind}, {width} x {height} um"],
             ["obstructions", f"{len(obstructions)} rectangles on {len(obstruction_layers)} layers, "
@@ -252,18 +348,21 @@ def check_abstract(arguments):
             ["signal pins", f"{len(bits)} ports, {len(lef_pins) - len(supplies)} LEF signal pins"],
             ["supply pins", ", ".join(supplies) or "none"],
             ["pin layers", ", ".join(f"{layer or 'none'} {count}" for layer, count in sorted(layers.items()))],
-            ["Liberty pins", ", ".join(f"{corner} {len([pin for pin in lib_pins.get(corner, {}) if pin in bits])}"
-                                       for corner in corners)],
-            ["arcs in the top", ", ".join(f"{role} {count}" for role, count in sorted(roles.items()))],
-            ["ports without arcs", f"{len(unarced)} (" + ", ".join(unarced[:6]) + (", ..." if len(unarced) > 6 else "") + ")"],
-            ["unconnected ports", ", ".join(unconnected) or "none"]]
+            ["timer warnings", str(len(warnings))],
+            ["held by case analysis", ", ".join(sorted(HELD))],
+            ["unconnected ports", ", ".join(sorted(unconnected)) or "none"]]
     lines_out.append(table(["item", "read back"], rows))
+    lines_out.append("")
+    lines_out.append("Models. Budgeted ports are those with a budget in the mode, and each needs a setup arc "
+                     "(input) or a clock-to-output arc (output) unless the design leaves it unconnected.")
+    lines_out.append("")
+    lines_out.append(table(["mode", "corner", "library", "pins_read", "budgeted_with_arc", "arcs_by_type",
+                            "ports_without_arcs"], model_rows))
     lines_out.append("")
     lines_out.append("Paths through the models in the top, from and to ports with zero outside delay and "
                      "ideal clocks. They show that the arcs time, and are no budget check.")
     lines_out.append("")
-    lines_out.append(table(["corner", "check", "port", "slack_ps"],
-                           [[corner, check, port, f"{slack:.1f}"] for corner, check, port, slack in paths]))
+    lines_out.append(table(["mode", "corner", "check", "port", "slack_ps"], path_rows))
     lines_out.append("")
     lines_out.append("Result: " + ("FAIL, " + "; ".join(failures) if failures else "every check passed"))
     with open(arguments.out, "w") as handle:
@@ -367,27 +466,32 @@ def check_layout(arguments):
 
 
 # TIMING
+TAGS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+
+
 def timing_session(path):
     session = None
     result = {"messages": [], "unannotated": None, "unconstrained": None, "slack": {}, "arrival": {}}
     for number, line in enumerate(read_lines(path), 1):
         fields = line.split()
         kind = fields[0] if fields else ""
-        if kind == "session" and len(fields) == 5:
+        if kind == "session" and len(fields) == 4:
             session = fields[1:]
         elif kind == "message" and len(fields) >= 3:
             result["messages"].append(" ".join(fields[1:]))
         elif kind in ("unannotated", "unconstrained") and len(fields) == 2 and fields[1].isdigit():
             result[kind] = int(fields[1])
-        elif kind == "arrival" and len(fields) == 4:
-            result["arrival"][fields[1]] = (int(fields[2]), float(fields[3]))
-        elif kind == "slack" and len(fields) == 6:
-            result["slack"][(fields[1], fields[2])] = (float(fields[3]), fields[4], fields[5])
+        elif kind == "arrival" and len(fields) == 5:
+            result["arrival"][fields[1]] = (int(fields[2]), float(fields[3]), float(fields[4]))
+        elif kind == "slack" and len(fields) == 7 and fields[1] in ("setup", "hold"):
+            result["slack"][(fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5], fields[6])
         else:
             raise ReportError(f"{path}:{number}: unknown record '{line[:60]}'")
     if session is None or result["unannotated"] is None or result["unconstrained"] is None:
         raise ReportError(f"{path}: session, unannotated or unconstrained line missing")
-    result["mode"], result["corner"], result["check"], result["sdc"] = session
+    result["mode"], result["corner"], result["sdc"] = session
+    if result["corner"] not in TAGS:
+        raise ReportError(f"{path}: unknown corner {result['corner']}")
     return result
 
 
@@ -407,41 +511,62 @@ def delivered_arrivals(paths):
     return found
 
 
-def expected_gap(key, ours, theirs, written, check):
+def model_copy_faults(path):
+    # The model copy must be the delivered copy less its set_driving_cell lines.
+    model = re.sub(r"\.sdc$", "_model.sdc", path)
+    commands = {}
+    for name in (path, model):
+        try:
+            with open(name) as handle:
+                commands[name] = [line for line in handle.read().splitlines() if line and not line.startswith("#")]
+        except OSError as error:
+            return [f"{name}: {error.strerror}"]
+    faults = []
+    if not any(line.startswith("set_driving_cell") for line in commands[path]):
+        faults.append(f"{path}: no set_driving_cell")
+    kept = [line for line in commands[path] if not line.startswith("set_driving_cell")]
+    if kept != commands[model]:
+        faults.append(f"{model}: not the delivered copy less its driving cells")
+    return faults
+
+
+def expected_gap(key, ours, theirs, written):
     # Port budgets move a port path's slack by the difference between the arrival that the
     # delivered numbers were written from and the mean that the timer sees with the source
-    # constraints. An input's setup slack falls as the arrival grows and an output's rises,
-    # and hold the other way round. Paths between registers do not move.
-    kind, group = key
+    # constraints, the late one for setup and the early one for hold. An input's setup slack
+    # falls as the arrival grows and an output's rises, and hold the other way round. Paths
+    # between registers do not move.
+    check, kind, group = key
     start, end = ours["slack"][key][1:]
     if group not in written or group not in theirs["arrival"]:
-        return 0.0, None
-    difference = written[group] - theirs["arrival"][group][1]
+        return 0.0
+    side = 1 if check == "setup" else 0
+    difference = written[group][side] - theirs["arrival"][group][1 + side]
     if "/" not in start:
         sign = -1 if check == "setup" else 1
     elif "/" not in end:
         sign = 1 if check == "setup" else -1
     else:
-        return 0.0, difference
-    return sign * difference, difference
+        return 0.0
+    return sign * difference
 
 
 def check_timing(arguments):
     failures = []
     try:
         arrivals = delivered_arrivals(arguments.arrivals)
-        for corner in ("slow", "fast"):
-            if corner not in arrivals:
-                raise ReportError(f"no arrivals file for the {corner} corner")
         delivered = {}
         source = {}
         for paths, sessions in ((arguments.delivered, delivered), (arguments.source, source)):
             for path in paths:
                 session = timing_session(path)
-                sessions[(session["mode"], session["corner"], session["check"])] = session
+                sessions[(session["mode"], session["corner"])] = session
     except (ReportError, ValueError) as error:
         print(f"FAIL timing read-back: {error}")
         return 1
+
+    for path in arguments.sdcs:
+        failures += model_copy_faults(path)
 
     reads = []
     listed = [(key, session, source) for key, session in sorted(delivered.items())] + \
@@ -456,70 +581,92 @@ def check_timing(arguments):
         if other is not None and other["unconstrained"] != session["unconstrained"]:
             failures.append(f"{label}: {session['unconstrained']} endpoints without a check, against "
                             f"{other['unconstrained']} with the other constraints")
-        if not session["slack"]:
-            failures.append(f"{label}: no timed path")
-        reads.append([session["sdc"], session["corner"], session["check"], len(session["messages"]),
-                      session["unannotated"], session["unconstrained"], len(session["slack"])])
+        for check in ("setup", "hold"):
+            if not any(slack_key[0] == check for slack_key in session["slack"]):
+                failures.append(f"{label}: no timed {check} path")
+        reads.append([session["sdc"], session["corner"], len(session["messages"]), session["unannotated"],
+                      session["unconstrained"], len(session["slack"])])
 
     rows = []
     arrival_rows = []
+    summary = []
     worst_gap = 0.0
     for mode in arguments.modes:
-        for corner, check, view, side in (("SS", "setup", "slow", 1), ("FF", "hold", "fast", 0)):
-            ours = delivered.get((mode, corner, check))
-            theirs = source.get((mode, corner, check))
+        for corner, view in TAGS.items():
+            ours = delivered.get((mode, corner))
+            theirs = source.get((mode, corner))
             if ours is None or theirs is None:
-                failures.append(f"mode {mode}: no {'delivered' if ours is None else 'source'} session for "
-                                f"{check} at {corner}")
+                failures.append(f"mode {mode}: no {'delivered' if ours is None else 'source'} session at {corner}")
                 continue
-            written = {clock: values[side] for clock, values in arrivals[view].items()}
+            expected_sdc = f"{arguments.top}_{mode}_{view}.sdc"
+            if ours["sdc"] != expected_sdc:
+                failures.append(f"mode {mode} at {corner}: delivered session read {ours['sdc']}, not {expected_sdc}")
+            if view not in arrivals:
+                failures.append(f"no arrivals file for the {view} corner")
+                continue
+            written = arrivals[view]
             for clock in sorted(written):
                 if clock not in theirs["arrival"]:
-                    failures.append(f"mode {mode}, {check} at {corner}: no register arrival of {clock}")
+                    failures.append(f"mode {mode} at {corner}: no register arrival of {clock}")
                     continue
-                count, mean = theirs["arrival"][clock]
-                arrival_rows.append([mode, f"{check} {corner}", clock, f"{written[clock]:.1f}", count,
-                                     f"{mean:.1f}", f"{written[clock] - mean:+.1f}"])
+                count, early, late = theirs["arrival"][clock]
+                arrival_rows.append([mode, corner, clock, f"{written[clock][0]:.1f} / {written[clock][1]:.1f}",
+                                     count, f"{early:.1f} / {late:.1f}",
+                                     f"{written[clock][0] - early:+.1f} / {written[clock][1] - late:+.1f}"])
+            local_worst = 0.0
             for key in sorted(set(ours["slack"]) | set(theirs["slack"])):
+                check, kind, group = key
                 if key not in ours["slack"] or key not in theirs["slack"]:
-                    failures.append(f"mode {mode}, {check} at {corner}: {key[0]} paths of {key[1]} timed by one "
+                    failures.append(f"mode {mode} at {corner}: {check} of the {kind} paths of {group} timed by one "
                                     "constraint set only")
                     continue
                 gap = ours["slack"][key][0] - theirs["slack"][key][0]
-                expected, _ = expected_gap(key, ours, theirs, written, check)
+                expected = expected_gap(key, ours, theirs, written)
                 residual = gap - expected
-                worst_gap = max(worst_gap, abs(residual))
+                local_worst = max(local_worst, abs(residual))
                 verdict = "pass" if abs(residual) <= arguments.tolerance else "FAIL"
                 if verdict == "FAIL":
-                    failures.append(f"mode {mode}, {check} at {corner}, {key[0]} paths of {key[1]}: delivered "
+                    failures.append(f"mode {mode}, {check} at {corner}, {kind} paths of {group}: delivered "
                                     f"{ours['slack'][key][0]:.1f} ps against {theirs['slack'][key][0]:.1f} ps, "
                                     f"{expected:+.1f} ps expected from the arrivals")
-                rows.append([mode, f"{check} {corner}", key[0], key[1], f"{theirs['slack'][key][0]:.1f}",
+                rows.append([mode, corner, check, kind, group, f"{theirs['slack'][key][0]:.1f}",
                              f"{ours['slack'][key][0]:.1f}", f"{gap:+.1f}", f"{expected:+.1f}", verdict])
+            worst_gap = max(worst_gap, local_worst)
+            worst = {check: min((value[0] for slack_key, value in ours["slack"].items()
+                                 if slack_key[0] == check), default=float("nan")) for check in ("setup", "hold")}
+            summary.append([mode, corner, ours["sdc"], f"{worst['setup']:.1f}", f"{worst['hold']:.1f}",
+                            f"{local_worst:.1f}"])
 
     lines = [title("Constraints, parasitics and netlist read back"), ""]
-    lines.append(f"The open timer (sta) read the delivered netlist with the kit's Liberty of each corner, the "
-                 f"delivered SPEF of that corner and, in separate sessions, the delivered constraints and the "
-                 f"project's source constraints. Every session must read its files without a warning, annotate "
-                 f"every loaded net, and leave as many endpoints without a check as the other constraints do. "
-                 f"The slack of the worst path of each path group, and of the worst path from an input and to an "
-                 f"output, is compared, setup at SS and hold at FF.")
+    lines.append("The open timer (sta) read the delivered netlist with the kit's Liberty of each corner, the "
+                 "delivered SPEF of that corner and, in separate sessions, the delivered constraints of that mode "
+                 "and corner and the project's source constraints of the mode. Every session must read its files "
+                 "without a warning, annotate every loaded net, and leave as many endpoints without a check as the "
+                 "other constraints do. The slack of the worst path of each path group, of the worst path from an "
+                 "input and to an output, and of the worst path between two clocks is compared, for setup and for "
+                 "hold, in every mode at every corner. Each model copy of the constraints must be its delivered "
+                 "copy less the set_driving_cell lines.")
     lines.append("")
-    lines.append(table(["constraints", "corner", "check", "messages", "unannotated", "unconstrained", "paths"], reads))
+    lines.append(table(["constraints", "corner", "messages", "unannotated", "unconstrained", "paths"], reads))
     lines.append("")
-    lines.append("The delivered numbers were written from the mean clock arrival over every register. The source "
-                 "constraints count from the register nearest the mean that the timer sees in the mode. In shift "
-                 "the timer passes no edge through a clock gate whose test enable is held at 1, so the gated "
-                 "registers have no arrival and that mean moves. A port path's slack is expected to move by the "
-                 "difference, and a path between registers not at all.")
+    lines.append("Worst slack with the delivered constraints, and the largest gap less the expected move.")
     lines.append("")
-    lines.append(table(["mode", "check", "clock", "written_ps", "registers_timed", "timer_mean_ps", "difference_ps"],
-                       arrival_rows))
+    lines.append(table(["mode", "corner", "constraints", "setup_ps", "hold_ps", "residual_ps"], summary))
     lines.append("")
-    lines.append(f"The gap less the expected move must stay within {arguments.tolerance:g} ps.")
+    lines.append("The delivered numbers were written from the mean clock arrival over every register at their own "
+                 "corner. The source constraints count from the register nearest the mean that the timer sees in "
+                 "the mode. In shift the timer passes no edge through a clock gate whose test enable is held at 1, "
+                 "so the gated registers have no arrival and that mean moves. A port path's slack is expected to "
+                 "move by the difference, and a path between registers not at all.")
     lines.append("")
-    lines.append(table(["mode", "check", "paths", "group", "source_ps", "delivered_ps", "gap_ps", "expected_ps",
-                        "result"], rows))
+    lines.append(table(["mode", "corner", "clock", "written_ps", "registers_timed", "timer_mean_ps",
+                        "difference_ps"], arrival_rows))
+    lines.append("")
+    lines.append(f"Early and late are given as early / late. The gap less the expected move must stay within "
+                 f"{arguments.tolerance:g} ps.")
+    lines.append("")
+    lines.append(table(["mode", "corner", "check", "paths", "group", "source_ps", "delivered_ps", "gap_ps",
+                        "expected_ps", "result"], rows))
     lines.append("")
     lines.append(f"Largest gap less the expected move {worst_gap:.1f} ps.")
     lines.append("")
@@ -543,12 +690,15 @@ def main():
     top.add_argument("--out", required=True)
 
     abstract = commands.add_parser("abstract", help="judge the abstract and model read-back records")
-    abstract.add_argument("--records", required=True)
+    abstract.add_argument("--records", nargs="+", required=True, help="one record file for each mode")
+    abstract.add_argument("--logs", nargs="+", required=True, help="the log of each record file's session")
     abstract.add_argument("--netlist", required=True)
     abstract.add_argument("--def", dest="def_file", required=True)
     abstract.add_argument("--lef", required=True)
-    abstract.add_argument("--libs", nargs="+", required=True)
+    abstract.add_argument("--libs", nargs="+", required=True, help="TOP_MODE_CORNER.lib files")
     abstract.add_argument("--top", required=True)
+    abstract.add_argument("--modes", nargs="+", default=["func", "shift"])
+    abstract.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     abstract.add_argument("--out", required=True)
 
     layout = commands.add_parser("layout", help="read the GDS and hold it to the outline")
@@ -560,7 +710,9 @@ def main():
     timing = commands.add_parser("timing", help="compare the delivered constraints with the source ones")
     timing.add_argument("--delivered", nargs="+", required=True)
     timing.add_argument("--source", nargs="+", required=True)
-    timing.add_argument("--arrivals", nargs="+", required=True, help="arrivals_slow.txt and arrivals_fast.txt")
+    timing.add_argument("--arrivals", nargs="+", required=True, help="arrivals_CORNER.txt of every corner")
+    timing.add_argument("--sdcs", nargs="+", required=True, help="the delivered constraints, each with its model copy")
+    timing.add_argument("--top", default="rob_rx")
     timing.add_argument("--modes", nargs="+", default=["func", "shift"])
     timing.add_argument("--tolerance", type=float, default=3.0)
     timing.add_argument("--out", required=True)

@@ -15,7 +15,7 @@ r01 depth 10, setup repair              b71957a  placement     +36.9    0      n
 r02 first routed pass                   f92602e  GDS           +64.8    0      +4.2   0         0      9,403
 r03 whole sign-off, first               ad522e1  sign-off      +71.0    0      +6.5   0         8,814  9,474
 r03 whole sign-off, PASS                a0fe1e8  sign-off      +53.3    0      +8.6   0         0      9,388
-r04 frozen outline, pins, 70 ps slew  fd31c54  layout only   +84.2    0      +1.9   0         0      9,528
+r04 frozen outline, pins, 70 ps slew    fd31c54  layout only   +84.2    0      +1.9   0         0      9,528
 r04 hold ECO stage, working build       a77e29b  sign-off      +84.2    0      +9.2   0         0      9,531
 r04 make signoff, clean checkout        ab9acbf  sign-off      +84.2    0      +9.2   0         0      9,531
 r05 hand-off run (RTL and netlists)     a77e29b  bench         n/a      n/a    n/a    n/a       n/a    n/a

@@ -141,9 +141,20 @@ Status
   set when the deskew pops a marker of that lane and cleared when the lane
   loses lock and by a core reset.
 * LINK_STATUS gives, per link, whether it is deskewed, and whether lane B
-  leads and the skew, both latched at acquisition. The skew saturates at 7
-  and reads within one block of the true skew.
-* An OVERFLOW bit is set by an overflow of that lane's elastic buffer. The
+  leads and the skew, both latched at acquisition, cleared by a core reset
+  and held until the next acquisition. The skew saturates at 7 and reads
+  within two blocks of the true skew. Below two blocks either lane may be
+  named as leading.
+* LONE_MARKER counts each marker word of a deskewed link with a marker on
+  one lane only, and each hold of acquisition that ends in an overflow of the
+  held lane (rob_rx plan, Deskew, Hold limit). A restart that ends between
+  the two markers of one word can so count one lone marker. A link whose
+  skew is beyond the tolerance stays not deskewed at most lane phases and
+  counts about two lone markers every marker period.
+* An OVERFLOW bit is set by an overflow of that lane's elastic buffer while
+  its link is deskewed, which loses link words. An overflow during
+  acquisition loses nothing and counts as a lone marker instead, and no
+  reset or restart sets the bit. The
   core's one-cycle pulse is stretched to two core cycles so that a
   ``cfg_clk`` edge sees it. The bit stays set until a write of 1 to it with
   ``s_axi_wstrb[0]`` high, or a cfg reset. A core reset does not clear it.

@@ -351,10 +351,18 @@ test. Overflow is judged on the core side only, in either of two cases:
   copy is taken and leaves a mix of old and new bits.
 
 On an overflow ``rd_overflow`` pulses, the skid empties and the read pointer
-jumps to the synchronized write pointer, so the buffer restarts empty. The
-lane's sticky OVERFLOW bit is set and the link loses deskew, so a mixed word
-that reached the deskew first is dropped with its packet as aborted, or left
-to the CRC if it was the packet's last word.
+jumps to the synchronized write pointer, so the buffer restarts empty. On a
+deskewed link the lane's sticky OVERFLOW bit is set and the link loses
+deskew, so a mixed word that reached the deskew first is dropped with its
+packet as aborted, or left to the CRC if it was the packet's last word. An
+overflow during acquisition is counted as a lone marker instead (Deskew,
+Hold limit). The read count of three edges before is loaded with the new read
+pointer on an overflow and cleared on a restart, so one overflow gives one
+pulse.
+
+An rx reset stops the writes but holds the write pointer. The pointer is
+cleared only inside the restart handshake, once the core side holds, so the
+read side never sees it jump while it reads.
 
 Skew tolerance
 --------------
@@ -389,7 +397,7 @@ blocks need EB_DEPTH 8 at least. EB_DEPTH 10 came nearest 48,000 placed
 standard cells among depths 8 to 12 (record R01) and gives six blocks.
 
 Above the tolerance a link either runs without loss, or the leading lane
-overflows and every loss is flagged by its OVERFLOW bit or a deskew loss. No
+overflows and every loss is flagged (Deskew, Hold limit, for release 1.1). No
 corrupted or misordered packet is released either way. Which of the two
 happens depends on dd, which is fixed for a pair of lanes, and on the
 lane-to-core phase, which a lane offset of 200 ppm sweeps through a whole
@@ -454,7 +462,68 @@ together, only in a cycle in which both have an entry.
 
 ``b_leads`` and ``skew`` are latched at acquisition. ``skew`` is the number of
 the lagging lane's blocks popped while the leading lane was held, saturating
-at 7. It reads within one block of the true skew.
+at 7.
+
+While one lane of a link is out of lock, both lanes are popped and their
+blocks thrown away, so neither buffer fills while the other lane locks.
+
+``b_leads`` and ``skew`` are cleared by a core reset and otherwise hold the
+values of the last acquisition. With the gearbox phase and the difference dd
+of the two lanes' pointer arrivals, ``skew`` reads within two blocks of the
+true skew, and at a skew under two blocks ``b_leads`` may name either lane.
+
+Hold limit
+----------
+
+A hold ends when the other lane's marker reaches the head, when the held
+lane's own buffer overflows or when either lane loses lock. The skew count
+starts again with each hold and with a restart of either buffer. The wait that
+fills the held lane's buffer is longer than the one that bounds the skew
+tolerance (Elastic buffer, Skew tolerance), because a held lane takes no
+copies and its read count stands still. So a partner within the tolerance
+always arrives first, at every EB_DEPTH, lane phase and dd that the
+derivation allows. At EB_DEPTH 10 and six blocks it arrives about three core
+cycles before the held lane could overflow.
+
+An overflow during acquisition ends the hold. The buffer restarts empty as
+after any overflow, the held marker goes with it without setting its lane's
+marker-seen bit, and the search goes on with the next marker of each lane.
+No link word has been released yet, so no packet is lost. The overflow is
+counted once in LONE_MARKER, and it sets no OVERFLOW bit and counts nothing
+in DESKEW_LOST.
+
+OVERFLOW is set only by an overflow pulse in a cycle in which the link is
+deskewed, which loses link words, and such an overflow also counts one
+DESKEW_LOST. Two edge cases follow from the pulse's cycle:
+
+* An overflow pulse blocks acquisition in its own cycle. A pulse in the
+  cycle after an acquisition falls on a deskewed link, so it sets OVERFLOW
+  and counts one DESKEW_LOST, and no mixed word is released unflagged.
+* An overflow that is detected just after the link lost deskew for another
+  reason (a loss of lock or two lone markers) is reported by that loss alone.
+  Its packet is aborted with the loss, or left to the CRC.
+
+This rule was added in release 1.1 (record R06). In release 1.0 an overflow
+during acquisition set OVERFLOW, and a restart that ended between the two
+markers of one marker word did so: the first lane's marker went with the
+restart, and the second lane was held until its buffer overflowed.
+
+Above the tolerance there are two outcomes, by skew S in blocks:
+
+* A hold survives while S < DEPTH + 3 - (T_rx + dd + 3 T_core) / T_block,
+  which is 9.76 blocks at dd = 0 and 8.28 at dd = 1.84 ns. Between the
+  tolerance and that figure the link acquires at every marker word and its
+  leading lane may then overflow while deskewed. OVERFLOW is set and
+  DESKEW_LOST counts each loss.
+* Beyond it every hold ends in an overflow. The link stays not deskewed,
+  LONE_MARKER counts about two a marker period until it saturates, and
+  OVERFLOW stays clear.
+
+``b_leads`` and ``skew`` keep the values of the last acquisition, so they
+mean something only while the link is deskewed. After a core reset the two
+lanes' buffers restart up to two core cycles apart in simulation and a few
+more in silicon. Blocks of the later lane that came before its restart are
+not counted, so after a core reset ``skew`` can read low by as many blocks.
 
 Markers while deskewed
 ----------------------
@@ -726,8 +795,41 @@ so a reset need not be held for it. In zero-delay simulation of the buffer,
 ``rd_restart`` comes 6.6 to 10.9 rx_clk cycles after the release of an rx
 reset alone, and 11 to 13 core_clk cycles after the release of a core reset,
 counted from the synchronized reset. From the pin add the three cycles of the
-reset synchronizer. The link then deskews again on the next marker of each
-lane.
+reset synchronizer.
+
+From the end of a restart until the markers of one word have been popped
+together, the deskew discards blocks and holds a lane at its marker under the
+hold limit (Deskew, Hold limit). A restart can end at any phase of a marker
+word:
+
+* Before both markers of a word. The word acquires, as at start-up.
+* Between the two markers. The first lane's marker was lost with the
+  restart, so the second lane is held until its buffer overflows, about
+  DEPTH + 3 blocks. That overflow counts one lone marker and sets no
+  OVERFLOW bit, and the next word acquires.
+* After both markers. The next word acquires.
+
+The same holds after an rx reset of one lane, a loss and regain of lock and
+the restart after an overflow, taking the end of the restart as the cycle in
+which both lanes are locked and both buffers have restarted. A restart sets
+no OVERFLOW bit. A core reset counts nothing in DESKEW_LOST, since the links
+are not deskewed once it has cleared the counters. An rx reset, a loss of
+lock or an overflow of a deskewed link counts its loss of deskew once in
+DESKEW_LOST, and the restart and acquisition that follow add nothing to it.
+For a loss and regain of lock, the end of the restart is the core cycle in
+which both synchronized locks are high.
+
+Within the tolerance, the link is deskewed within one marker period plus
+16 ns after the end of the restart, that is within spacing x 1.2426 ns +
+16 ns. Here spacing is the
+number of blocks from one marker of a lane to its next, and 1.2426 ns is a
+block at -200 ppm. The 16 ns cover six blocks of skew (7.46 ns), one lane
+cycle of gearbox phase (1.20 ns), dd up to 1.84 ns and five core edges of
+front-end latency (4.71 ns), 15.2 ns in all. At the fabric's 16,384 blocks
+the bound is 20.38 us, and at the testbench's 1,024 it is 1.289 us. From the
+release of a core reset at its pin add the handshake, 16 core cycles in
+zero-delay simulation, one more for a pin that changes in a flop's setup
+window and up to 21 ns with a missed first sample at each synchronizer.
 
 Minimum reset length
 --------------------

@@ -6,6 +6,7 @@ include flow/reports.mk
 include flow/views.mk
 -include model/model.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/rob_rx.toml
@@ -14,11 +15,12 @@ CI_DIR  := build/ci
 .DEFAULT_GOAL := test
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources (with coverage and mutants), the proofs behind two surviving mutants,
-# the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off on
-# the placed DEF and the floorplan and scan targets.
-.PHONY: test function early equiv-place constraints-place
-test: function mutant-proofs place constraints-place equiv-place early check-layout
+# Function checks on the sources of release 1.0 and on the patched sources of release 1.1 (with
+# coverage and mutants), the proofs behind two surviving mutants, the layout through placement, the
+# equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan
+# and scan targets, and the documents.
+.PHONY: test function early equiv-place constraints-place doc-check
+test: doc-check function eco-function mutant-proofs place constraints-place equiv-place early check-layout
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -34,22 +36,57 @@ equiv-place: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/place.def --out $(CI_DIR)/early
 
-# SIGN-OFF
-# Rebuilds the layout to GDS with its views, then runs the scan shift through
-# the routed netlist, the four-state reset check, the project's own reports
-# and the sign-off command. Every step runs, and the target fails if any did.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
-SIGNOFF_FLAGS ?=
+# DOCUMENTS
+# Every document must parse as reStructuredText without a warning.
+DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tests/*/README.rst)
 
-.PHONY: signoff
-signoff: gds views
+doc-check:
+	@for file in $(DOCUMENTS); do \
+	  $(PYTHON) -m docutils --halt=warning $$file > /dev/null || { echo "documents: $$file does not parse"; exit 1; }; \
+	done; echo "documents: $(words $(DOCUMENTS)) parse"
+
+# SIGN-OFF
+# Rebuilds release 1.0's layout to GDS and signs it off, then the functional
+# ECO of release 1.1 on it to GDS with its views. The scan shift through the
+# routed netlist, the four-state reset check and the project's own reports
+# run on the ECO's layout, and the sign-off command on both. Every step runs,
+# and the target fails if any did. SIGNOFF_FLAGS=--record writes the ECO's
+# rows of runs/signoff.csv, and BASE_SIGNOFF_FLAGS those of release 1.0.
+SIGNOFF_FLAGS ?=
+BASE_SIGNOFF_FLAGS ?=
+
+.PHONY: signoff base-signoff instance-report
+signoff: gds eco-gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(BASE_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) path-report || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) eco-scan-shift || status=1; \
+	$(MAKE) eco-reset-xcheck || status=1; \
+	$(MAKE) eco-own-reports || status=1; \
+	$(MAKE) instance-report || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-path-report || status=1; \
+	exit $$status
+
+# Release 1.0 alone, with the own checks on its layout.
+base-signoff: gds
 	status=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) -k own-reports || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(BASE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) path-report || status=1; \
 	exit $$status
+
+# INSTANCE COUNTS
+# Instances of both layouts by kind, beside the synthesized netlist of the same build.
+instance-report: $(PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.odb
+	mkdir -p $(ECO_REPORT_DIR)
+	$(PYTHON) scripts/report_instances.py --def $(PNR_DIR)/final.def --synth $(SYN_NETLIST) \
+	  --title "release 1.0" --out $(REPORT_DIR)/instances.rpt
+	$(PYTHON) scripts/report_instances.py --def $(ECO_PNR_DIR)/final.def --synth $(ECO_NETLIST) \
+	  --title "release 1.1" --out $(ECO_REPORT_DIR)/instances.rpt
 
 # PATH EXCERPTS
 # The worst setup path of each clock at SS and hold path at FF in both modes,

@@ -1,0 +1,163 @@
+# FUNCTIONAL ECO (RELEASE 1.1)
+# Release 1.0's sources and scripts stay as they are. The change is two
+# patches, which are applied to a copy of the sources, and a layout stage on
+# release 1.0's routed database after its hold stage. Included by the top
+# Makefile after the flow, simulation, report and view includes.
+
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_SYN_DIR := $(ECO_DIR)/syn
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_CONFIG  := signoff/rob_rx_eco.toml
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST := $(ECO_SYN_DIR)/$(TOP).v
+
+# The start is release 1.0's routed database after its hold stage.
+ECO_START   := $(PNR_DIR)/eco.odb
+
+# PATCHED SOURCES
+# The copy is made again only when a patch or a source changes in content.
+$(ECO_SRC)/sums: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(RTL_FILES) tb/rob_rx_tb.sv > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC)/sums
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet < eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 --quiet < eco/tb.patch
+	touch $@
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SRC)/applied
+
+# RESYNTHESIS
+# The same synthesis script and constraints as release 1.0, on the patched
+# copy.
+eco-synth: $(ECO_SRC)/applied
+	$(MAKE) synth SYN_DIR=$(ECO_SYN_DIR) RTL_FILES="$(ECO_RTL)"
+
+$(ECO_NETLIST): eco-synth
+
+# START NETLIST AND PATCH
+# The patch is found by random simulation of the start's netlist against the
+# resynthesized one, and copies the new logic up to the nets that both share.
+ECO_LIBS := $(foreach group,$(LIB_GROUPS),$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(MACRO_LIBS)
+
+$(ECO_DIR)/start/start.v: $(ECO_START) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DB=$< NETLIST_OUT=$@ \
+	  $(PNR) -no_splash -exit flow/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+
+$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/start/start.v $(ECO_NETLIST) scripts/functional_patch.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/functional_patch.py --old $(ECO_DIR)/start/start.v --new $(ECO_NETLIST) \
+	  $(addprefix --liberty ,$(ECO_LIBS)) --hold scan_en=0 --out $(@D) > $(ECO_DIR)/patch.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	tail -1 $(ECO_DIR)/patch.log
+
+.PHONY: eco-patch
+eco-patch: $(ECO_DIR)/patch/patch.tcl
+
+# LAYOUT STAGE
+# Runs again when the start, the patch or the script change in content.
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(ECO_PNR_DIR) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(ROUTE_THREADS) \
+  ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch/patch.tcl
+
+$(ECO_PNR_DIR)/eco.sums: $(ECO_START) $(ECO_DIR)/patch/patch.tcl FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/corners.tcl flow/functional_eco.tcl $(ECO_START) $(ECO_DIR)/patch/patch.tcl $(PNR_SDC_ALL) && \
+	  echo "$(ROUTE_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_PNR_DIR)/eco.odb: $(ECO_PNR_DIR)/eco.sums
+	@echo "layout: functional eco"
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(PNR) -no_splash -exit flow/functional_eco.tcl > $(ECO_PNR_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/eco.log; exit 1; }; \
+	echo "eco $$(( $$(date +%s) - start )) s" > $(ECO_PNR_DIR)/eco.time
+
+# TIMING IN BOTH MODES
+# Each mode's constraints at SS and FF on the stage's own extraction. The
+# stage stands only if every check meets with the chip's 8 ps of hold.
+ECO_TIMING := $(foreach mode,func shift,$(ECO_PNR_DIR)/eco_$(mode).rpt)
+
+$(ECO_PNR_DIR)/eco_%.rpt: $(ECO_PNR_DIR)/eco.odb flow/mode_timing.tcl constraints/%.sdc constraints/common.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(ECO_PNR_DIR) PNR_SDC=constraints/$*.sdc PNR_THREADS=$(VIEW_THREADS) \
+	  TIMING_DB=$< TIMING_SPEF=$(ECO_PNR_DIR)/eco.spef TIMING_OUT=$@ \
+	  $(PNR) -no_splash -exit flow/mode_timing.tcl > $(ECO_PNR_DIR)/eco_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_PNR_DIR)/eco_$*.log; exit 1; }
+
+# FINISH AND GDS
+# The same finishing script as release 1.0, in the ECO's folder.
+$(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/eco.odb $(ECO_TIMING) flow/finish.tcl
+	@echo "layout: finish (eco)"
+	@start=$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(ECO_PNR_DIR) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(ROUTE_THREADS) \
+	  $(PNR) -no_splash -exit flow/finish.tcl > $(ECO_PNR_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/finish.log; exit 1; }; \
+	echo "finish $$(( $$(date +%s) - start )) s" > $(ECO_PNR_DIR)/finish.time
+
+$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.odb
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.odb scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(ECO_PNR_DIR)/final.def --top $(TOP) $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*' --out $@.new \
+	  > $(ECO_PNR_DIR)/gds.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/gds.log; exit 1; }
+	mv -f $@.new $@
+	tail -1 $(ECO_PNR_DIR)/gds.log
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_PNR_DIR)/final.odb
+eco-gds: $(ECO_PNR_DIR)/final.gds
+
+# CHECKS ON THE ECO'S LAYOUT
+# The scan chains are release 1.0's, since the new flops join none. Reports
+# and views of the ECO's layout are made in folders of their own, which are
+# emptied when the layout changes in content. The layout's files are taken as
+# they are (-o), so that the release 1.0 chain of stages is not followed into
+# the ECO's folder.
+ECO_REPORT_DIR := $(ECO_DIR)/reports
+ECO_SIM_DIR    := $(ECO_DIR)/sim
+ECO_HELD       := -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.gds -o $(ECO_PNR_DIR)/final.def \
+  -o $(ECO_PNR_DIR)/final.v -o $(PNR_DIR)/floorplan.odb
+
+# $(call eco_fresh,FOLDER) empties FOLDER unless it was made from this layout.
+define eco_fresh
+sha256sum $(ECO_PNR_DIR)/final.odb | cut -d' ' -f1 > $(ECO_DIR)/layout.sha; \
+cmp -s $(ECO_DIR)/layout.sha $(1)/layout.sha || { rm -rf $(1); mkdir -p $(1); cp $(ECO_DIR)/layout.sha $(1)/layout.sha; }
+endef
+
+.PHONY: eco-scan-shift eco-reset-xcheck eco-own-reports eco-views views
+eco-scan-shift: $(ECO_PNR_DIR)/final.odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_REPORT=$(PNR_DIR)/scan_chains.rpt \
+	  SIM_DIR=$(ECO_SIM_DIR) $(ECO_HELD)
+
+eco-reset-xcheck: $(ECO_NETLIST)
+	$(MAKE) reset-xcheck RTL_FILES="$(ECO_RTL)" RESET_NETLISTS=$(ECO_NETLIST) SIM_DIR=$(ECO_SIM_DIR)
+
+eco-own-reports: $(ECO_PNR_DIR)/final.odb
+	@$(call eco_fresh,$(ECO_REPORT_DIR))
+	$(MAKE) -k own-reports PNR_DIR=$(ECO_PNR_DIR) REPORT_DIR=$(ECO_REPORT_DIR) \
+	  FLOORPLAN_LAYOUT=$(PNR_DIR)/floorplan.odb FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def $(ECO_HELD)
+
+# The delivered views are those of release 1.1.
+views: eco-views
+
+eco-views: $(ECO_PNR_DIR)/final.gds
+	@$(call eco_fresh,$(VIEW_DIR))
+	$(MAKE) layout-views PNR_DIR=$(ECO_PNR_DIR) $(ECO_HELD)
+
+# SIGN-OFF OF THE ECO
+.PHONY: eco-signoff eco-function eco-path-report
+eco-function: $(ECO_SRC)/applied
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function
+
+eco-path-report:
+	mkdir -p $(ECO_REPORT_DIR)
+	$(PYTHON) scripts/report_paths.py build/signoff/$(TOP)_eco/timing --out $(ECO_REPORT_DIR)/paths.rst

@@ -1,0 +1,130 @@
+include = "signoff/rob_rx.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+# cfg_clk is core_clk divided by two at the chip's clock generator and phase aligned at the pins.
+related_clocks = [["cfg_clk", "core_clk"]]
+
+[files]
+synth = "build/eco/syn/rob_rx.v"
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
+
+# FROZEN LAYOUT
+# Release 1.1 is a functional ECO on release 1.0's routed database after its
+# hold stage. Only the patch's cells and the nets on them may change.
+[frozen]
+start = "build/pnr/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_54299_",
+  "_54300_",
+  "_54302_",
+  "_54303_",
+  "_54306_",
+  "_54309_",
+  "_57605_",
+  "_57607_",
+  "_57610_",
+  "_57611_",
+  "_73686_",
+  "_73691_",
+  "hold_delay_425663",
+]
+reason = "the patch removes the gates of the old cones of u_regs.overflow_last, u_regs.overflow_flags and u_deskew*.lone_marker, and one hold buffer in front of a rewired D pin, since they drive nothing once the new cones are in; no flop is added"
+
+# CHANGE TARGETS
+# From the patch's summary (build/eco/patch/summary.json): 23 cells added, 13 removed,
+# 78 nets touched. Nets allow a quarter more for neighbouring wires that the
+# router moves aside; no cell of the start may move or change size.
+[[goal]]
+figure = "cells_added"
+max = 23
+
+[[goal]]
+figure = "cells_removed"
+max = 13
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 98
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[5]", "s_axi_wdata[6]"]
+reason = "bits 6:5 are reserved in every writable register (rob_rx interface notes, Registers)"
+
+# CLOCK DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n*"]
+to = ["u_rx_rst*.stage"]
+reason = "lane resets are asynchronous at the pins and enter three-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst.stage"]
+reason = "the core reset is asynchronous at the pin and enters a three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst.stage"]
+reason = "the register reset is asynchronous at the pin and enters a three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb*.write_gray", "u_eb*.write_locked", "u_eb*.write_flag", "u_eb*.write_ack", "u_eb*.read_request", "u_eb*.read_hold", "u_lane*.locked"]
+reason = "Gray write pointer, lane lock and the buffer's reset handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb*.g_entry[*].stored"]
+reason = "buffer entries are written on the lane clock and read only after the synchronized Gray write pointer shows them written"
+
+# EXTRA BENCHES
+# The crc drop counter saturates only after 65,535 bad packets, about 15 s of
+# simulation, which is too long for the bench list that gatesim repeats.
+[[extra_bench]]
+top = "rob_rx_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "build/eco/src/tb/rob_rx_tb.sv"]
+plusargs = ["+test=saturation"]

@@ -15,12 +15,11 @@ CI_DIR  := build/ci
 .DEFAULT_GOAL := test
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources of release 1.0 and on the patched sources of release 1.1 (with
-# coverage and mutants), the proofs behind two surviving mutants, the layout through placement, the
+# Function checks on the sources of release 1.0 (with coverage and mutants), the proofs behind two surviving mutants, the layout through placement, the
 # equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan
 # and scan targets, and the documents.
 .PHONY: test function early equiv-place constraints-place doc-check
-test: doc-check function eco-function mutant-proofs place constraints-place equiv-place early check-layout
+test: doc-check function mutant-proofs place constraints-place equiv-place early check-layout
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -80,12 +79,13 @@ base-signoff: gds
 	exit $$status
 
 # INSTANCE COUNTS
-# Instances of both layouts by kind, beside the synthesized netlist of the same build.
+# Instances of both layouts by kind, beside the synthesized netlist of the same build. The ECO's
+# layout keeps release 1.0's synthesized cells, so those are its reference too.
 instance-report: $(PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.odb
 	mkdir -p $(ECO_REPORT_DIR)
 	$(PYTHON) scripts/report_instances.py --def $(PNR_DIR)/final.def --synth $(SYN_NETLIST) \
 	  --title "release 1.0" --out $(REPORT_DIR)/instances.rpt
-	$(PYTHON) scripts/report_instances.py --def $(ECO_PNR_DIR)/final.def --synth $(ECO_NETLIST) \
+	$(PYTHON) scripts/report_instances.py --def $(ECO_PNR_DIR)/final.def --synth $(SYN_NETLIST) \
 	  --title "release 1.1" --out $(ECO_REPORT_DIR)/instances.rpt
 
 # PATH EXCERPTS

@@ -139,7 +139,7 @@ eco-scan-shift: $(ECO_PNR_DIR)/final.odb
 	  SIM_DIR=$(ECO_SIM_DIR) $(ECO_HELD)
 
 eco-reset-xcheck: $(ECO_NETLIST)
-	$(MAKE) reset-xcheck RTL_FILES="$(ECO_RTL)" RESET_NETLISTS=$(ECO_NETLIST) SIM_DIR=$(ECO_SIM_DIR)
+	$(MAKE) reset-xcheck RTL_FILES="$(ECO_RTL)" RESET_NETLISTS=$(ECO_NETLIST) SIM_DIR=$(ECO_SIM_DIR) -o $(ECO_NETLIST)
 
 eco-own-reports: $(ECO_PNR_DIR)/final.odb
 	@$(call eco_fresh,$(ECO_REPORT_DIR))

@@ -4,6 +4,7 @@ import re
 import sys
 
 NAME_KINDS = [
+    ("functional ECO cells", re.compile(r"^eco_cell_")),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|sram_clock|cfg_clock_delay)")),
     ("hold buffers", re.compile(r"^(hold|eco_hold_)")),
 ]
@@ -13,7 +14,7 @@ MASTER_KINDS = [
     ("tie cells", re.compile(r"^TIE(HI|LO)")),
     ("macros", re.compile(r"^fakeram")),
 ]
-ORDER = ["synthesized logic", "registers added in layout", "clock tree", "hold buffers", "repair buffers and resized logic",
+ORDER = ["synthesized logic", "functional ECO cells", "registers added in layout", "clock tree", "hold buffers", "repair buffers and resized logic",
          "tie cells", "taps and row ends", "macros", "fill and decap"]
 
 

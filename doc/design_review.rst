@@ -257,3 +257,160 @@ a77e29b and before it, and the figures come from record R04.
      - ``make signoff`` runs every step and fails if any fails.
      - ``make signoff`` from a clean checkout (record R04)
      - Fixed.
+
+Release 1.1: restart and hold limit
+===================================
+
+The change of release 1.1 (plan, Deskew, Hold limit, and Resets, Buffer
+restart) went to reviewers who had only the requirements and the changed
+sections. They worked the restart at each phase of a marker word, the resets
+of one lane, a loss of lock, the restart after an overflow, skews from 0 to
+beyond the tolerance and the deskew bound, by hand from the plan's figures.
+The first round reviewed a hold limit of nine core cycles. Its finding H1
+replaced that limit by the held lane's own overflow, and a second round
+reviewed the result (H10 to H17). The runs named are the bench's restart,
+overflow and tolerance runs on the patched sources. The restart run exists as
+a bench patch (eco/tb.patch) but has not yet passed as a whole on the patched
+sources, and the overflow run has not been rerun there, so every row that
+rests on a run is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 16 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - A fixed hold of nine cycles drops a partner within the tolerance: six
+       blocks at the worst gearbox phase take 8.64 ns plus dd, 9.2 cycles at
+       dd = 0, and with dd from 0.77 ns the link never deskews, with no flag.
+     - high
+     - No count. The hold ends on the partner or on the held lane's own
+       overflow, which is the tolerance's own limit at every EB_DEPTH.
+     - runs tolerance (6 blocks) and restart
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H2
+     - A fixed count does not scale with EB_DEPTH: at 11 and 12 it drops
+       partners within the tolerance, at 6 to 9 it holds longer than the
+       buffer allows.
+     - medium
+     - As H1.
+     - derivation in the plan (Hold limit); the bench runs EB_DEPTH 10 only
+     - Fixed by H1 in the plan. Depths other than 10 are not run.
+   * - H3
+     - The plan both counted and did not count DESKEW_LOST for an rx reset
+       of a deskewed link.
+     - medium
+     - The loss is counted once, and the restart and acquisition add
+       nothing (plan, Buffer restart).
+     - run restart, rx reset cases
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H4
+     - Above the tolerance the text and figures were release 1.0's.
+     - medium
+     - Two outcomes stated (plan, Hold limit), and the overflow run accepts
+       a link that stays not deskewed with lone markers as a flagged loss.
+     - run overflow
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H5
+     - The plan did not say what happens to a lane while the other lane of
+       its link is out of lock.
+     - medium
+     - Stated: both lanes are popped and thrown away (plan, Acquisition).
+       The RTL already did so.
+     - run restart, rx reset and lock cases
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H6
+     - ``skew`` can be two blocks off, and ``b_leads`` can name either lane
+       below two blocks.
+     - low
+     - Accuracy stated as two blocks (plan and interface notes).
+     - none, a statement of accuracy
+     - Documented.
+   * - H7
+     - The last cycle in which a partner still pairs was ambiguous.
+     - low
+     - Gone with the count (H1).
+     - none
+     - Fixed by H1.
+   * - H8
+     - The deskew bound's 8 ns term was 8.32 ns, and the handshake figure
+       had no missed samples.
+     - low
+     - Bound restated as spacing x 1.2426 ns + 16 ns with its terms, and the
+       handshake as up to 21 ns.
+     - run restart checks the bound
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H9
+     - LINK_STATUS skew and lead were unspecified after a core reset or a
+       loss.
+     - low
+     - Stated: cleared by a core reset, held until the next acquisition.
+     - run resets
+     - Documented, the RTL is unchanged there.
+   * - H10
+     - An rx reset that cleared the write pointer at once would show a jump
+       to a deskewed read side and set OVERFLOW.
+     - medium
+     - The write pointer holds in rx reset and clears only inside the
+       handshake; the plan now says so (Elastic buffer, Structure).
+     - run restart, rx reset of a deskewed link
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H11
+     - An overflow in the cycle of an acquisition was undefined and could
+       deskew lanes 13 blocks apart.
+     - medium
+     - An overflow pulse blocks acquisition in its cycle, and one in the
+       next cycle falls on a deskewed link and sets OVERFLOW (plan, Hold
+       limit). The RTL already worked so.
+     - runs overflow and restart (no crc, sync or start drop)
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H12
+     - The occupancy test read against the count of three edges before could
+       fire again after a jump or a restart.
+     - medium
+     - The history is loaded with the new pointer on an overflow and cleared
+       on a restart; the plan now says so. The RTL already did so.
+     - run restart counts one lone marker a hold
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H13
+     - An overflow detected just after a loss of deskew for another reason
+       leaves OVERFLOW clear.
+     - low
+     - Stated: such an overflow is reported by that loss alone.
+     - none
+     - Documented.
+   * - H14
+     - Above the tolerance there are two signatures, OVERFLOW with
+       DESKEW_LOST, or lone markers with the link down.
+     - medium
+     - Both stated with their skew ranges (plan, Hold limit).
+     - run overflow
+     - Open. The run was not completed on the patched sources (see the status note above).
+   * - H15
+     - Acquisition details unstated: skew count per hold, skew after a core
+       reset, lock loss ending a hold, marker-seen, lone history, set against
+       clear of OVERFLOW.
+     - low
+     - Stated in the plan. A set of OVERFLOW wins over a write-1 clear in
+       the same cycle.
+     - none
+     - Documented.
+   * - H16
+     - Wording: nothing more counted, the bound's scope, the end of a
+       restart for a lock regain, 16 against 17 handshake cycles.
+     - low
+     - Reworded (plan, Buffer restart).
+     - none
+     - Documented.
+   * - H17
+     - A link that never acquires shows skew 0, like an aligned link.
+     - low
+     - Stated: skew and lead mean something only while the link is
+       deskewed.
+     - none
+     - Documented.

@@ -10,12 +10,25 @@ SRAM macros, and the chip takes it as the hand-off views below. Port meanings,
 budgets and the register map are in the rob_rx interface notes, and the
 floorplan and clocking in the rob_rx plan.
 
-Figures come from the layout of commit a77e29b:
+The views are those of release 1.1, the functional ECO on release 1.0's
+routed layout (record R06). Figures come from that layout, its views from
+``make views`` and the sign-off run that ``make signoff`` starts on it. Where
+a figure is quoted from release 1.0's layout of commit a77e29b (record R04),
+the text says so. The ECO moved none of those figures by more than 0.4 ps.
 
-* its views from ``make views``, with the Gray bus report and the read-back
-  reports quoted here;
-* the whole sign-off run on it (record R04), with the project's own reports
-  and the scan shift run that ``make signoff`` starts.
+Changes in release 1.1
+======================
+
+* Function: an overflow of an elastic buffer during acquisition no longer
+  sets OVERFLOW. It ends the hold and counts as a lone marker, so a reset or
+  a restart sets no OVERFLOW bit (rob_rx plan, Deskew, Hold limit).
+* Layout: 23 cells added and 13 removed by the ECO, 83 nets routed again. No
+  cell of release 1.0 moved or changed size, and ports, pins, pin order,
+  outline and clock trees are unchanged (sign-off's frozen check).
+* Views: every view is made again from the ECO's layout. The constraints now
+  come as one file for each mode and corner, and the timing models cover
+  both modes at every corner (Port budgets and Views below). The LEF is
+  byte for byte that of release 1.0.
 
 Outline and pins
 ================

@@ -15,11 +15,14 @@ CI_DIR  := build/ci
 .DEFAULT_GOAL := test
 
 # CONTINUOUS INTEGRATION
-# Function checks on the sources of release 1.0 (with coverage and mutants), the proofs behind two surviving mutants, the layout through placement, the
-# equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan
-# and scan targets, and the documents.
+# Function checks on the sources of release 1.0 (with coverage and mutants), the proofs behind two
+# surviving mutants, the function checks of release 1.1's patched copy (with coverage and mutants),
+# the restart run on release 1.0's RTL, which must fail, and the mutants of the release 1.1 change,
+# the layout through placement, the equivalence of the placed netlist with the RTL, the early
+# sign-off on the placed DEF, the floorplan and scan targets, and the documents.
 .PHONY: test function early equiv-place constraints-place doc-check
-test: doc-check function mutant-proofs place constraints-place equiv-place early check-layout
+test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants place constraints-place \
+  equiv-place early check-layout
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function

@@ -97,8 +97,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=registers",
+      "+test=registers +then=latency",
       "+test=handoff",
       "+test=tolerance",
       "+test=overflow",

@@ -153,6 +153,79 @@ eco-views: $(ECO_PNR_DIR)/final.gds
 	@$(call eco_fresh,$(VIEW_DIR))
 	$(MAKE) layout-views PNR_DIR=$(ECO_PNR_DIR) $(ECO_HELD)
 
+# RESTART RUN ON RELEASE 1.0
+# The patched bench's restart run on release 1.0's RTL, for the run record.
+# It must fail, and with an OVERFLOW bit that a restart set; the target fails
+# if the run passes, stops early, times out or crashes (exit 1 is the
+# simulator's for a failing bench), or shows no such bit. The summary counts the
+# failures by kind of restart and OVERFLOW bit.
+ECO_BASE_DIR := $(ECO_DIR)/release_1.0
+ECO_BASE_LOG := $(ECO_BASE_DIR)/restart.log
+CORE_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: eco-restart-base
+eco-restart-base: sim-tool $(ECO_SRC)/applied $(RTL_FILES)
+	rm -rf $(ECO_BASE_DIR)
+	$(PYTHON) scripts/sim_cells.py --kit $(CELL_KIT) --out $(ECO_BASE_DIR)/cells $(addprefix --macro ,$(MACRO_NAMES))
+	status=0; timeout $(SIM_WALL) $(SIM_RUN) $(SIM_SEED) 1 $(SIM_DEFINE) ROB_RX_EB_DEPTH=$(EB_DEPTH) \
+	  $(SIM_FILES) $(ECO_BASE_DIR)/cells/cells.f $(MACRO_MODELS) $(RTL_FILES) $(ECO_SRC)/tb/rob_rx_tb.sv \
+	  $(SIM_TOP) rob_rx_tb +test=restart +period_ns=$(CORE_PERIOD_NS) +max_failures=100000 \
+	  > $(ECO_BASE_LOG) 2>&1 || status=$$?; \
+	if [ $$status -gt 1 ]; then tail -20 $(ECO_BASE_LOG); echo "restart on release 1.0: exit $$status"; exit 1; fi
+	grep -qE "^BENCH FAIL: [0-9]+ failures in run restart$$" $(ECO_BASE_LOG) \
+	  || { echo "restart on release 1.0: no closing failure line in $(ECO_BASE_LOG)"; exit 1; }
+	grep -E "^BENCH FAIL at .*: OVERFLOW\[[0-3]\] .* is 1, expected 0" $(ECO_BASE_LOG) \
+	  | sed -E 's/^BENCH FAIL at [0-9.]+ ns: //; s/, offset -?[0-9]+:/:/; s/ \(cycle [0-9]+\)//' \
+	  | sort | uniq -c > $(ECO_BASE_DIR)/summary.txt
+	test -s $(ECO_BASE_DIR)/summary.txt || { echo "restart on release 1.0: no OVERFLOW bit set by a restart"; exit 1; }
+	tail -1 $(ECO_BASE_LOG); cat $(ECO_BASE_DIR)/summary.txt
+
+# MUTANTS OF THE CHANGE
+# Each patch in eco/mutants changes one term of the release 1.1 change, on top
+# of the patched copy. The restart and overflow runs must pass on the patched
+# copy, and one of them must fail on each mutant. A mutant in
+# ECO_KNOWN_SURVIVORS is reported and not failed; it is an open item of the
+# run record, with its reason. Any other survivor fails the target.
+ECO_MUTANT_DIR      := $(ECO_DIR)/mutants
+ECO_MUTANTS         := $(sort $(basename $(notdir $(wildcard eco/mutants/*.patch))))
+ECO_MUTANT_RUNS     := restart overflow
+ECO_KNOWN_SURVIVORS := acq-no-lock
+
+# $(call eco_mutant_runs,NAME,RTL_FOLDER): one line "NAME caught|survived"
+define eco_mutant_runs
+verdict=survived; \
+for run in $(ECO_MUTANT_RUNS); do \
+  log=$(ECO_MUTANT_DIR)/$(1)/$$run.log; status=0; \
+  timeout $(SIM_WALL) $(SIM_RUN) $(SIM_SEED) 1 $(SIM_DEFINE) ROB_RX_EB_DEPTH=$(EB_DEPTH) \
+    $(SIM_FILES) $(ECO_MUTANT_DIR)/cells/cells.f $(MACRO_MODELS) $(addprefix $(2)/,$(notdir $(RTL_FILES))) \
+    $(ECO_SRC)/tb/rob_rx_tb.sv $(SIM_TOP) rob_rx_tb +test=$$run +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+  if [ $$status -gt 1 ]; then echo "mutants: $(1) $$run: exit $$status, see $$log"; exit 1; fi; \
+  if tail -1 $$log | grep -qx "BENCH PASS"; then :; \
+  elif grep -q "^BENCH FAIL" $$log; then verdict=caught; \
+  else echo "mutants: $(1) $$run: no closing line in $$log"; exit 1; fi; \
+done; echo "$(1) $$verdict" >> $(ECO_MUTANT_DIR)/verdicts.txt
+endef
+
+.PHONY: eco-mutants
+eco-mutants: sim-tool $(ECO_SRC)/applied $(wildcard eco/mutants/*.patch)
+	rm -rf $(ECO_MUTANT_DIR)
+	mkdir -p $(ECO_MUTANT_DIR)/none
+	$(PYTHON) scripts/sim_cells.py --kit $(CELL_KIT) --out $(ECO_MUTANT_DIR)/cells $(addprefix --macro ,$(MACRO_NAMES))
+	@$(call eco_mutant_runs,none,$(ECO_SRC)/rtl)
+	@grep -qx "none survived" $(ECO_MUTANT_DIR)/verdicts.txt || { echo "mutants: a run fails on the patched copy"; exit 1; }
+	@for mutant in $(ECO_MUTANTS); do \
+	  mkdir -p $(ECO_MUTANT_DIR)/$$mutant && cp -r $(ECO_SRC)/rtl $(ECO_MUTANT_DIR)/$$mutant/ && \
+	  patch -d $(ECO_MUTANT_DIR)/$$mutant -p1 --quiet < eco/mutants/$$mutant.patch || exit 1; \
+	done
+	@$(foreach mutant,$(ECO_MUTANTS),$(call eco_mutant_runs,$(mutant),$(ECO_MUTANT_DIR)/$(mutant)/rtl);)
+	@cat $(ECO_MUTANT_DIR)/verdicts.txt
+	@test $$(grep -c . $(ECO_MUTANT_DIR)/verdicts.txt) -eq $$(( $(words $(ECO_MUTANTS)) + 1 )) \
+	  || { echo "mutants: not every mutant has a verdict"; exit 1; }
+	@status=0; for mutant in $$(awk '$$2 == "survived" && $$1 != "none" {print $$1}' $(ECO_MUTANT_DIR)/verdicts.txt); do \
+	  case " $(ECO_KNOWN_SURVIVORS) " in *" $$mutant "*) echo "mutants: $$mutant survives, an open item";; \
+	  *) echo "mutants: $$mutant survives"; status=1;; esac; \
+	done; exit $$status
+
 # SIGN-OFF OF THE ECO
 .PHONY: eco-signoff eco-function eco-path-report
 eco-function: $(ECO_SRC)/applied

@@ -36,11 +36,14 @@ eco-sources: $(ECO_SRC)/applied
 
 # RESYNTHESIS
 # The same synthesis script and constraints as release 1.0, on the patched
-# copy.
+# copy. The inner make gets the patched files as RTL_FILES, so it must not
+# follow the netlist back to this rule: ECO_INNER marks it.
 eco-synth: $(ECO_SRC)/applied
-	$(MAKE) synth SYN_DIR=$(ECO_SYN_DIR) RTL_FILES="$(ECO_RTL)"
+	$(MAKE) synth SYN_DIR=$(ECO_SYN_DIR) RTL_FILES="$(ECO_RTL)" ECO_INNER=1
 
+ifeq ($(ECO_INNER),)
 $(ECO_NETLIST): eco-synth
+endif
 
 # START NETLIST AND PATCH
 # The patch is found by random simulation of the start's netlist against the
@@ -139,7 +142,8 @@ eco-scan-shift: $(ECO_PNR_DIR)/final.odb
 	  SIM_DIR=$(ECO_SIM_DIR) $(ECO_HELD)
 
 eco-reset-xcheck: $(ECO_NETLIST)
-	$(MAKE) reset-xcheck RTL_FILES="$(ECO_RTL)" RESET_NETLISTS=$(ECO_NETLIST) SIM_DIR=$(ECO_SIM_DIR) -o $(ECO_NETLIST)
+	$(MAKE) reset-xcheck RTL_FILES="$(ECO_RTL)" RESET_NETLISTS=$(ECO_NETLIST) SIM_DIR=$(ECO_SIM_DIR) ECO_INNER=1 \
+	  -o $(ECO_NETLIST)
 
 eco-own-reports: $(ECO_PNR_DIR)/final.odb
 	@$(call eco_fresh,$(ECO_REPORT_DIR))
@@ -225,6 +229,12 @@ eco-mutants: sim-tool $(ECO_SRC)/applied $(wildcard eco/mutants/*.patch)
 	  case " $(ECO_KNOWN_SURVIVORS) " in *" $$mutant "*) echo "mutants: $$mutant survives, an open item";; \
 	  *) echo "mutants: $$mutant survives"; status=1;; esac; \
 	done; exit $$status
+
+# README PICTURE OF THE ECO'S LAYOUT
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/final.odb
+	rm -f doc/layout.png
+	$(MAKE) doc/layout.png PNR_DIR=$(ECO_PNR_DIR) $(ECO_HELD)
 
 # SIGN-OFF OF THE ECO
 .PHONY: eco-signoff eco-function eco-path-report

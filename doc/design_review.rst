@@ -268,11 +268,10 @@ of one lane, a loss of lock, the restart after an overflow, skews from 0 to
 beyond the tolerance and the deskew bound, by hand from the plan's figures.
 The first round reviewed a hold limit of nine core cycles. Its finding H1
 replaced that limit by the held lane's own overflow, and a second round
-reviewed the result (H10 to H17). The runs named are the bench's restart,
-overflow and tolerance runs on the patched sources. The restart run exists as
-a bench patch (eco/tb.patch) but has not yet passed as a whole on the patched
-sources, and the overflow run has not been rerun there, so every row that
-rests on a run is open.
+reviewed the result (H10 to H17). The runs named are the restart, overflow
+and tolerance runs of the patched bench (eco/tb.patch) on the patched
+sources. They passed in the sign-off of release 1.1 (record R06), on the RTL
+and, in its gate-level check, on the synthesized and routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +291,8 @@ rests on a run is open.
      - No count. The hold ends on the partner or on the held lane's own
        overflow, which is the tolerance's own limit at every EB_DEPTH.
      - runs tolerance (6 blocks) and restart
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. The tolerance run (5 to 6 blocks) and the restart run (core
+       resets at 5 and 6 blocks) pass (R06).
    * - H2
      - A fixed count does not scale with EB_DEPTH: at 11 and 12 it drops
        partners within the tolerance, at 6 to 9 it holds longer than the
@@ -308,14 +308,15 @@ rests on a run is open.
      - The loss is counted once, and the restart and acquisition add
        nothing (plan, Buffer restart).
      - run restart, rx reset cases
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. Every rx reset trial of the restart run counts DESKEW_LOST
+       exactly once (R06).
    * - H4
      - Above the tolerance the text and figures were release 1.0's.
      - medium
      - Two outcomes stated (plan, Hold limit), and the overflow run accepts
        a link that stays not deskewed with lone markers as a flagged loss.
      - run overflow
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. The overflow run passes, with both outcomes seen (R06).
    * - H5
      - The plan did not say what happens to a lane while the other lane of
        its link is out of lock.
@@ -323,7 +324,7 @@ rests on a run is open.
      - Stated: both lanes are popped and thrown away (plan, Acquisition).
        The RTL already did so.
      - run restart, rx reset and lock cases
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. The restart run's rx reset and lock loss sweeps pass (R06).
    * - H6
      - ``skew`` can be two blocks off, and ``b_leads`` can name either lane
        below two blocks.
@@ -344,7 +345,7 @@ rests on a run is open.
      - Bound restated as spacing x 1.2426 ns + 16 ns with its terms, and the
        handshake as up to 21 ns.
      - run restart checks the bound
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. Every restart trial was deskewed within the bound (R06).
    * - H9
      - LINK_STATUS skew and lead were unspecified after a core reset or a
        loss.
@@ -359,7 +360,8 @@ rests on a run is open.
      - The write pointer holds in rx reset and clears only inside the
        handshake; the plan now says so (Elastic buffer, Structure).
      - run restart, rx reset of a deskewed link
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. No rx reset trial of the restart run sets an OVERFLOW bit
+       (R06).
    * - H11
      - An overflow in the cycle of an acquisition was undefined and could
        deskew lanes 13 blocks apart.
@@ -368,7 +370,7 @@ rests on a run is open.
        next cycle falls on a deskewed link and sets OVERFLOW (plan, Hold
        limit). The RTL already worked so.
      - runs overflow and restart (no crc, sync or start drop)
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. Neither run drops a packet as crc, sync or start (R06).
    * - H12
      - The occupancy test read against the count of three edges before could
        fire again after a jump or a restart.
@@ -376,7 +378,8 @@ rests on a run is open.
      - The history is loaded with the new pointer on an overflow and cleared
        on a restart; the plan now says so. The RTL already did so.
      - run restart counts one lone marker a hold
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. No trial of the restart run counts more than one lone marker
+       (R06).
    * - H13
      - An overflow detected just after a loss of deskew for another reason
        leaves OVERFLOW clear.
@@ -390,7 +393,8 @@ rests on a run is open.
      - medium
      - Both stated with their skew ranges (plan, Hold limit).
      - run overflow
-     - Open. The run was not completed on the patched sources (see the status note above).
+     - Fixed. The overflow run shows OVERFLOW with DESKEW_LOST from 8 to
+       11 blocks and lone markers with the link down at 15 (R06).
    * - H15
      - Acquisition details unstated: skew count per hold, skew after a core
        reset, lock loss ending a hold, marker-seen, lone history, set against

@@ -24,7 +24,10 @@ Changes in release 1.1
   a restart sets no OVERFLOW bit (rob_rx plan, Deskew, Hold limit).
 * Layout: 23 cells added and 13 removed by the ECO, 83 nets routed again. No
   cell of release 1.0 moved or changed size, and ports, pins, pin order,
-  outline and clock trees are unchanged (sign-off's frozen check).
+  outline and clock trees are unchanged (sign-off's frozen check, record
+  R06). Worst setup +84.2 ps and hold +9.3 ps as signed off; in mode shift
+  the path from the cfg reset synchronizer to ``s_axi_rvalid`` fell from
+  +245.4 to +133.2 ps, inside the block's own budget.
 * Views: every view is made again from the ECO's layout. The constraints now
   come as one file for each mode and corner, and the timing models cover
   both modes at every corner (Port budgets and Views below). The LEF is

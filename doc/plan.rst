@@ -959,6 +959,46 @@ Figure                                Limit   Measured
 * Window run: a second command while one was busy was never refused in 6
   trials, because the first acts before a back-to-back write can be taken.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 keeps release 1.0's bench and applies a patch to a copy of it
+(``eco/tb.patch``). The patch changes the overflow run's expectations to the
+two outcomes above the tolerance (Hold limit), adds a step inside the
+tolerance that pauses the lagging lane of each link (lane B on link 0, lane A
+on link 1), which must set the leading lane's OVERFLOW bit alone, and adds
+one run:
+
+============  ================================================================
+Run           Covers
+============  ================================================================
+restart       the end of a restart stepped across a whole marker word in half
+              words: core resets with each link's lanes in either order at
+              +200 and -200 ppm (four sweeps over both links), rx resets and
+              losses of lock of a lagging and a leading lane, and a pause of
+              a lane that overflows its partner. Each trial fails on an
+              OVERFLOW bit that the restart set, a DESKEW_LOST count other
+              than one for a lane event and none for a core reset, more than
+              one lone marker, a deskew later than the bound (Buffer restart),
+              a skew read-back off by more than two blocks, any dropped,
+              misordered or corrupted packet of the traffic after it, and a
+              sweep that does not show a word before, straddled and after
+============  ================================================================
+
+Sign-off allows twelve runs, so the patched list runs latency after
+registers in one run (``+test=registers +then=latency``): all six resets are
+asserted again between the two, and latency runs at its own lane rates and
+skews. On release 1.0's RTL the restart run fails with 44 OVERFLOW bits set
+by restarts, 35 of them by core resets (``make eco-restart-base``, record
+R06).
+
+Nine mutants of the change (``eco/mutants``, ``make eco-mutants``) run the
+restart and overflow runs. Eight are caught. ``acquire_overflow`` without
+``both_locked`` survives: it differs only when a held lane's overflow pulse
+reaches the deskew in the few core cycles after its partner's loss of lock
+has reached it. The bench can't place that window from the pins, so no run
+aims at it, and the survivor is an open item.
+
 Surviving mutants
 -----------------
 

@@ -1,5 +1,5 @@
-R06 functional ECO (release 1.1, in progress)
-=============================================
+R06 functional ECO (release 1.1)
+================================
 
 Release 1.0 sets an OVERFLOW bit when a restart ends between the two markers
 of one marker word: the first lane's marker goes with the restart, the
@@ -9,6 +9,90 @@ during acquisition end the hold as a lone marker and sets OVERFLOW only for
 an overflow of a deskewed link (rob_rx plan, Deskew, Hold limit). A first fix
 with a fixed hold of nine core cycles was dropped after review (design
 review, H1).
+
+The failing case on release 1.0
+-------------------------------
+
+The restart run of the patched bench (``eco/tb.patch``; rob_rx plan,
+Verification plan, Release 1.1 bench) on release 1.0's RTL, by ``make
+eco-restart-base`` at commit 5626229 (the simulator, seed 1, with no limit on
+failures), ended ``BENCH FAIL: 61 failures in run restart``. 44 of the
+failures are OVERFLOW bits that a restart set; the others are sweeps that
+never dropped a marker, because release 1.0 waits for the partner instead.
+The target's summary, by kind of restart and bit::
+
+        7 core reset on lane 0: OVERFLOW[1] (link 0 lane 1) is 1, expected 0
+       11 core reset on lane 0: OVERFLOW[2] (link 1 lane 2) is 1, expected 0
+       10 core reset on lane 1: OVERFLOW[0] (link 0 lane 0) is 1, expected 0
+        7 core reset on lane 1: OVERFLOW[3] (link 1 lane 3) is 1, expected 0
+        2 lane pause on lane 1: OVERFLOW[1] (link 0 lane 1) is 1, expected 0
+        1 lane reset on lane 1: OVERFLOW[1] (link 0 lane 1) is 1, expected 0
+        2 lane reset on lane 3: OVERFLOW[2] (link 1 lane 2) is 1, expected 0
+        2 lock loss on lane 0: OVERFLOW[1] (link 0 lane 1) is 1, expected 0
+        2 lock loss on lane 2: OVERFLOW[2] (link 1 lane 2) is 1, expected 0
+
+The first line of each kind, with the core cycle::
+
+   BENCH FAIL at 11304.936 ns: core reset on lane 0, offset 38: OVERFLOW[1] (link 0 lane 1) is 1, expected 0 (cycle 12012)
+   BENCH FAIL at 59009.382 ns: core reset on lane 1, offset 36: OVERFLOW[0] (link 0 lane 0) is 1, expected 0 (cycle 62698)
+   BENCH FAIL at 107468.652 ns: lane reset on lane 1, offset 175: OVERFLOW[1] (link 0 lane 1) is 1, expected 0 (cycle 114186)
+   BENCH FAIL at 122973.586 ns: lane reset on lane 3, offset 258: OVERFLOW[2] (link 1 lane 2) is 1, expected 0 (cycle 130660)
+   BENCH FAIL at 144791.928 ns: lock loss on lane 0, offset 288: OVERFLOW[1] (link 0 lane 1) is 1, expected 0 (cycle 153842)
+   BENCH FAIL at 178382.499 ns: lock loss on lane 2, offset 295: OVERFLOW[2] (link 1 lane 2) is 1, expected 0 (cycle 189532)
+   BENCH FAIL at 204163.192 ns: lane pause on lane 1, offset -2: OVERFLOW[1] (link 0 lane 1) is 1, expected 0 (cycle 216924)
+
+So the same wait follows every restart that can end between the markers of
+one word: a core reset, an rx reset of one lane, a loss and regain of lock,
+and the restart after a real overflow (where the paused lane's own bit is set
+besides its partner's, which must be). The target fails if the run passes,
+and was seen to do so on the patched RTL. The run's wall time there is about
+12 s, most of it in the four core reset sweeps.
+
+The bench on the patched sources
+--------------------------------
+
+The patched bench passes all twelve runs on the patched sources, and sign-off
+allows twelve, so latency runs after registers in one run (``+test=registers
++then=latency``). The restart run's sweeps step by two words until the word
+is near the restart and then by half a word, and each trial reads the
+counters twice instead of four times. The restart sweeps of the sign-off
+bench, whose output is the same as the local run at seed 1::
+
+   core reset, link 0 at 4.00 blocks and 200 ppm:   bbsssssssssaa
+   core reset, link 1 at -3.00 blocks and -200 ppm: bbbbsssssssaa
+   core reset, link 0 at 2.00 blocks and -200 ppm:  bbbbbbbbbbbssaaaa
+   core reset, link 1 at -6.00 blocks and 200 ppm:  bsbssssssssssssaa
+   core reset, link 0 at -5.00 blocks and 200 ppm:  bbssssssssasaaa
+   core reset, link 1 at 2.50 blocks and -200 ppm:  bbbbbsbssssssaa
+   core reset, link 0 at -6.00 blocks and -200 ppm: bsssssssssssaaaaa
+   core reset, link 1 at 5.00 blocks and 200 ppm:   bbbbssssssssassaa
+   lane reset on lane 1, link 0 at 4.00 blocks:     bbssaaa
+   lane reset on lane 3, link 1 at -5.00 blocks:    bbbsssssaaa
+   lock loss on lane 0, link 0 at 4.00 blocks:      bbssssaaa
+   lock loss on lane 2, link 1 at -5.00 blocks:     bbsssaaa
+   lane pause on lane 1, link 0 at 6.00 blocks:     6 of 15 trials dropped a marker
+   lane pause on lane 2, link 1 at 3.00 blocks:     6 of 16 trials dropped a marker
+   (b before, s straddled, a after)
+
+No trial set an OVERFLOW bit other than a pause's partner, counted
+DESKEW_LOST other than once for a lane event and never for a core reset, or
+counted more than one lone marker. The last moment at which a link was seen
+not deskewed was at most 1,293.0 ns after a core reset's restart (bound
+1,304.4 ns) and 1,270.6 ns after a lane event (bound 1,288.4 ns). Two core
+sweeps show an ``s`` after an ``a``; the check requires only that no ``b``
+follows an ``a``, and why those trials straddled was not analysed.
+
+The overflow run passes with the outcomes of the plan (Hold limit): from 8
+to 11 blocks each link acquired, lost deskew with OVERFLOW on its leading
+lane and DESKEW_LOST, and at 15 blocks it stayed down with 4 or 6 lone
+markers and no OVERFLOW bit. The pause of the lagging lane at 1 block set the
+leading lane's bit alone on each link (lane 0 of link 0, lane 3 of link 1).
+
+Mutants of the change (``make eco-mutants``, restart and overflow runs): 8 of
+9 caught. ``acquire_overflow`` without ``both_locked`` survives; it differs
+only in a window of a few core cycles that the bench can't place from the
+pins (plan, Release 1.1 bench), and it is an open item. The target fails on
+an unlisted survivor, and did so with the list emptied.
 
 Layout
 ------
@@ -24,7 +108,8 @@ self-check found 29,538 compare points equal on two further seeds. It was
 seen to fail on a patch with one rewire left out (``lone_marker`` differs in
 219 of 4,096 patterns) and on a missing Liberty file.
 
-From the stage's report and the finishing stage, at 8 threads::
+From the stage's report and the finishing stage, at 8 threads (14 s and
+12 s in the clean build below)::
 
    eco: 23 cells added, 13 removed, 13 nets emptied
    eco: 0 hold buffers
@@ -39,11 +124,104 @@ From the stage's report and the finishing stage, at 8 threads::
 The flow's own extraction read core_clk setup +76.1 ps at SS and hold
 +11.05 ps at FF, against +76.1 and +11.06 ps on release 1.0's database.
 
-Sign-off, partial
------------------
+Sign-off
+--------
+
+``make -j4 signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of
+commit b5b7966, beside the project's lock, with an empty build folder. It
+rebuilt release 1.0 to GDS, the ECO on it to GDS and the views, and ended
+with exit 0 after 66.4 minutes on 15 cores. The ECO's final DEF is byte for
+byte that of the working build. Both sign-off runs passed::
+
+   SIGNOFF PASS rob_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_rx_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+From the ECO's run::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        9 of 9 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: cells_added=23 cells_removed=13 cells_resized=0 cells_moved=0 nets_rerouted=83
+
+The [frozen] table starts from release 1.0's routed database after its hold
+stage and keeps ports, pins, pin order, outline, placement and the clock
+tree: 0 changes in each, with the 13 removed cells listed under except. The
+change targets (added at most 23, removed 13, moved 0, resized 0, nets 98)
+were written from the patch's summary, but after a first partial run had
+shown 83 rerouted nets (see below). gatesim ran every run of the bench list,
+the hand-off and restart runs among them, on the resynthesized netlist and
+the ECO's routed netlist from four starts each. The ECO's mutant check caught
+27 of 30 and 18 of 20.
+
+================================  ====================  ====================
+Figure (sign-off, this build)     Release 1.0           Release 1.1 (ECO)
+================================  ====================  ====================
+setup, worst, SS                  +84.2 ps (rx_clk3)    +84.2 ps (rx_clk3)
+setup, core_clk, func SS          +86.1 ps              +86.5 ps
+setup, worst, shift SS            +188.5 ps             +133.2 ps
+hold, worst, FF (both modes)      +9.2 ps               +9.3 ps
+static IR drop, worst rail        1.47 %                1.47 %
+power (TT)                        61.703 mW             61.704 mW
+leakage (TT)                      0.887 mW              0.887 mW
+standard-cell area                9,530.9 um2           9,531.8 um2
+placed standard cells             59,682                59,692
+wire length                       563,327 um            564,040 um
+synthesized cells (sign-off)      42,740                42,375 (patched RTL)
+mutants caught                    27/30, 17/20          27/30, 18/20
+router and drc violations         0, 0                  0, 0
+================================  ====================  ====================
+
+The worst shift-mode setup path is now the set_max_delay path from the cfg
+reset synchronizer ``u_cfg_rst.stage[2]`` to ``s_axi_rvalid``, which read
++245.4 ps in release 1.0; the OVERFLOW registers that the patch rewired take
+their synchronous reset from that synchronizer. Its cause was not analysed
+further. The resynthesized netlist has 365 fewer cells than release 1.0's;
+it serves only as the equivalence reference, and the layout keeps release
+1.0's cells.
+
+The own checks on the ECO's layout in the same target all passed: scan shift
+(20 chains, 1,520 shift cycles each), the four-state reset check on the
+patched RTL and its synthesized netlist, Gray buses (worst u_eb2 at SS,
+137.5 ps delay, 47.2 ps spread), clock trees (core_clk 334.7 ps insertion,
+35.4 ps skew at SS), clock slew (63.0 ps), SLVT share (7.3 %), utilization
+(53.9 %), and the views with all read-backs (timing read-back gap 1.8 ps).
+The instance report (``build/eco/reports/instances.rpt``)::
+
+   synthesized logic                    40782
+   functional ECO cells                    23
+   clock tree                             675
+   hold buffers                         10288
+   repair buffers and resized logic      7924
+   taps and row ends                     5197
+   standard cells without fill          64889
+
+``make eco-path-report`` summarized the ECO's sign-off timing reports; the
+worst path of core_clk, rx_clk3 and the max-delay group in each mode, slack
+in ps::
+
+   func setup SS   core_clk       86.5  u_store.write_select1[19]$_DFF_P_ -> u_store.u_scanner.bitmap[141]$_SDFF_PP0_
+   func setup SS   path delay    216.7  scan_in[9] -> u_out.g_entry[3].stored[75]$_DFF_P_
+   func setup SS   rx_clk3        84.2  u_lane3.raw_block[46]$_DFF_P_ -> u_lane3.group_errors[4]$_DFFE_PP_
+   func hold FF    core_clk        9.3  u_framer0.word0_bytes[50]$_DFF_P_ -> u_framer0.word2_bytes[43]$_DFF_P_
+   func hold FF    rx_clk3        10.9  u_lane3.state_held[19]$_DFFE_PP_ -> u_lane3.payload_last[23]$_DFFE_PP_
+   shift setup SS  core_clk     3039.7  scan_in[9] -> u_out.g_entry[3].stored[75]$_DFF_P_
+   shift setup SS  path delay    133.2  u_cfg_rst.stage[2]$_DFF_P_ -> s_axi_rvalid
+   shift setup SS  rx_clk3      3145.4  scan_in[6] -> u_eb3.g_entry[9].stored[63]$_DFF_P_
+   shift hold FF   core_clk        9.3  u_framer0.word0_bytes[50]$_DFF_P_ -> u_framer0.word2_bytes[43]$_DFF_P_
+   shift hold FF   rx_clk3        10.9  u_lane3.state_held[19]$_DFFE_PP_ -> u_lane3.payload_last[23]$_DFFE_PP_
+
+Partial run before the except list
+----------------------------------
 
 ``signoff run signoff/rob_rx_eco.toml --only frozen,equiv,rtl,structure`` on
-this layout, before the except list was written:
+the same layout, before the except list was written:
 
 ::
 
@@ -54,26 +232,15 @@ this layout, before the except list was written:
    PASS  rtl          7 of 7 items passed
    figures: cells_added=23 cells_removed=13 cells_resized=0 cells_moved=0 nets_rerouted=83
 
-The 13 removed cells were then listed under ``[frozen] except``. The change
-targets in ``signoff/rob_rx_eco.toml`` come from the patch's summary (23
-added, 13 removed, 78 nets touched). This layout was run before the targets
-were written, so the allowance of a quarter on nets was chosen knowing the
-83 above.
+The 13 removed cells were then listed under ``[frozen] except``. The
+allowance of a quarter on nets (98 against the patch's 78 touched) was chosen
+knowing the 83 above.
 
-Own checks on the ECO's layout, all passed: scan shift (20 chains), the
-four-state reset check on the patched RTL and its synthesized netlist, Gray
-buses (worst u_eb2 at SS, 137.5 ps delay, 47.2 ps spread), clock trees
-(core_clk 334.7 ps insertion, 35.4 ps skew at SS), clock slew (63.0 ps), SLVT
-share (7.3 %), utilization (53.9 %), and ``make views`` with all read-backs.
+Open
+----
 
-Not done
---------
-
-* The restart run (``eco/tb.patch``) on the patched sources ends with two
-  failures, both of its own check of LINK_STATUS skew after a lane reset
-  and a lock loss (skew 2 read for 4 blocks, 3 for 5 blocks), which the plan
-  now gives as accurate to two blocks. No OVERFLOW or DESKEW_LOST failure
-  was seen. The run has not been made on release 1.0's RTL for the record,
-  and the overflow run has not been rerun on the patched sources.
-* No whole sign-off run of either configuration, no ``make signoff`` from a
-  clean checkout, and no ``--record`` for the ECO configuration.
+* The surviving mutant of the change above.
+* The shift-mode path from the cfg reset synchronizer lost 112 ps to the ECO
+  for a reason not analysed; it keeps +133.2 ps.
+* Two core reset trials straddled after a trial that deskewed at once; not
+  analysed.

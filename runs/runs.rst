@@ -20,4 +20,6 @@ r04 hold ECO stage, working build       a77e29b  sign-off      +84.2    0      +
 r04 make signoff, clean checkout        ab9acbf  sign-off      +84.2    0      +9.2   0         0      9,531
 r05 hand-off run (RTL and netlists)     a77e29b  bench         n/a      n/a    n/a    n/a       n/a    n/a
 r06 functional ECO, layout only         0e422d3  layout only   +68.2    0      +11.0  0         0      n/a
+r06 restart run, release 1.0 RTL        5626229  bench         n/a      n/a    n/a    n/a       n/a    n/a
+r06 make signoff, clean checkout        b5b7966  sign-off      +84.2    0      +9.3   0         0      9,532
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========

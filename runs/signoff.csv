@@ -16,3 +16,20 @@ rob_rx,setup_slack_ns,0.084163
 rob_rx,synth_cells,42740
 rob_rx,timed_endpoints,55322
 rob_rx,wire_length_um,563327
+rob_rx_eco,bench_cycles,14579
+rob_rx_eco,bench_drain_pkts_per_kcycle,996.1
+rob_rx_eco,bench_release_latency_cycles,6
+rob_rx_eco,bench_sustained_pkts_per_kcycle,303
+rob_rx_eco,cell_area_um2,9531.85
+rob_rx_eco,core_area_um2,48802.6
+rob_rx_eco,die_area_um2,49761.7
+rob_rx_eco,excepted_endpoints,5448
+rob_rx_eco,exceptions,14
+rob_rx_eco,hold_slack_ns,0.009316
+rob_rx_eco,max_delays_ns,0.6
+rob_rx_eco,period_ns,0.941176
+rob_rx_eco,power_mw,61.7043
+rob_rx_eco,setup_slack_ns,0.084163
+rob_rx_eco,synth_cells,42375
+rob_rx_eco,timed_endpoints,55322
+rob_rx_eco,wire_length_um,564040

@@ -7,6 +7,7 @@ include flow/views.mk
 -include model/model.mk
 include tests/formal/formal.mk
 include eco/eco.mk
+include lp/lp.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/rob_rx.toml
@@ -19,10 +20,11 @@ CI_DIR  := build/ci
 # surviving mutants, the function checks of release 1.1's patched copy (with coverage and mutants),
 # the restart run on release 1.0's RTL, which must fail, and the mutants of the release 1.1 change,
 # the layout through placement, the equivalence of the placed netlist with the RTL, the early
-# sign-off on the placed DEF, the floorplan and scan targets, and the documents.
+# sign-off on the placed DEF, the floorplan and scan targets, and the documents. The function
+# checks of release 1.2's patched copy run as well.
 .PHONY: test function early equiv-place constraints-place doc-check
-test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants place constraints-place \
-  equiv-place early check-layout
+test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants lp-function place \
+  constraints-place equiv-place early check-layout
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -49,16 +51,19 @@ doc-check:
 
 # SIGN-OFF
 # Rebuilds release 1.0's layout to GDS and signs it off, then the functional
-# ECO of release 1.1 on it to GDS with its views. The scan shift through the
-# routed netlist, the four-state reset check and the project's own reports
-# run on the ECO's layout, and the sign-off command on both. Every step runs,
-# and the target fails if any did. SIGNOFF_FLAGS=--record writes the ECO's
-# rows of runs/signoff.csv, and BASE_SIGNOFF_FLAGS those of release 1.0.
+# ECO of release 1.1 on it, and release 1.2's layout, each to GDS with its
+# views. The scan shift through the routed netlist, the four-state reset check
+# and the project's own reports run on the layouts of releases 1.1 and 1.2,
+# and the sign-off command on all three. Every step runs, and the target fails
+# if any did. SIGNOFF_FLAGS=--record writes the ECO's rows of runs/signoff.csv,
+# LP_SIGNOFF_FLAGS those of release 1.2 and BASE_SIGNOFF_FLAGS those of
+# release 1.0.
 SIGNOFF_FLAGS ?=
 BASE_SIGNOFF_FLAGS ?=
+LP_SIGNOFF_FLAGS ?=
 
-.PHONY: signoff base-signoff instance-report
-signoff: gds eco-gds
+.PHONY: signoff base-signoff instance-report lp-signoff
+signoff: gds eco-gds lp-gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(BASE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) path-report || status=1; \
@@ -69,6 +74,21 @@ signoff: gds eco-gds
 	$(MAKE) instance-report || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-path-report || status=1; \
+	$(MAKE) lp-signoff || status=1; \
+	exit $$status
+
+# Release 1.2 alone, with the own checks on its layout.
+lp-signoff: lp-gds
+	status=0; \
+	$(MAKE) lp-check-layout || status=1; \
+	$(MAKE) lp-views || status=1; \
+	$(MAKE) lp-scan-shift || status=1; \
+	$(MAKE) lp-reset-xcheck || status=1; \
+	$(MAKE) lp-own-reports || status=1; \
+	$(MAKE) lp-instance-report || status=1; \
+	$(SIGNOFF) run $(LP_CONFIG) -j 8 $(LP_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) lp-power-report || status=1; \
+	$(MAKE) lp-path-report || status=1; \
 	exit $$status
 
 # Release 1.0 alone, with the own checks on its layout.

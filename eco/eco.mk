@@ -150,12 +150,13 @@ eco-own-reports: $(ECO_PNR_DIR)/final.odb
 	$(MAKE) -k own-reports PNR_DIR=$(ECO_PNR_DIR) REPORT_DIR=$(ECO_REPORT_DIR) \
 	  FLOORPLAN_LAYOUT=$(PNR_DIR)/floorplan.odb FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def $(ECO_HELD)
 
-# The delivered views are those of release 1.1.
-views: eco-views
+# Release 1.1's views stand in a folder of their own. The delivered views are
+# release 1.2's (lp/lp.mk).
+ECO_VIEW_DIR := $(ECO_DIR)/views
 
 eco-views: $(ECO_PNR_DIR)/final.gds
-	@$(call eco_fresh,$(VIEW_DIR))
-	$(MAKE) layout-views PNR_DIR=$(ECO_PNR_DIR) $(ECO_HELD)
+	@$(call eco_fresh,$(ECO_VIEW_DIR))
+	$(MAKE) layout-views PNR_DIR=$(ECO_PNR_DIR) VIEW_DIR=$(ECO_VIEW_DIR) $(ECO_HELD)
 
 # RESTART RUN ON RELEASE 1.0
 # The patched bench's restart run on release 1.0's RTL, for the run record.

@@ -25,9 +25,12 @@ Changes in release 1.1
 * Layout: 23 cells added and 13 removed by the ECO, 83 nets routed again. No
   cell of release 1.0 moved or changed size, and ports, pins, pin order,
   outline and clock trees are unchanged (sign-off's frozen check, record
-  R06). Worst setup +84.2 ps and hold +9.3 ps as signed off; in mode shift
+  R06). Worst setup +84.2 ps and hold +9.3 ps as signed off. In mode shift
   the path from the cfg reset synchronizer to ``s_axi_rvalid`` fell from
-  +245.4 to +133.2 ps, inside the block's own budget.
+  +245.4 to +133.2 ps, inside the block's own bound. Three of the ECO's new
+  gates take ``cfg_reset`` straight from the synchronizer flop, 35 to 61 um
+  away, which slows the first two stages of that path (AXI handshake outputs
+  below).
 * Views: every view is made again from the ECO's layout. The constraints now
   come as one file for each mode and corner, and the timing models cover
   both modes at every corner (Port budgets and Views below). The LEF is
@@ -228,6 +231,57 @@ mean for an output's ``-max``, the smallest early mean for an input's
 that is ``-max 285.80`` at SS, 122.1 ps tighter than the exact 163.74, while
 the worst ``out_*`` setup path has only 108.5 ps at SS. Such a copy would show
 a setup miss that the block does not have.
+
+AXI handshake outputs
+---------------------
+
+Five AXI outputs are not plain register outputs. Each is a registered flag
+gated by the register reset ``cfg_reset``, which is the output of the
+``cfg_rst_n`` synchronizer (``u_cfg_rst``). The gate makes every ready and
+valid low in the ``cfg_clk`` cycle in which ``cfg_reset`` rises, so that no
+transfer completes in it (rob_rx interface notes, Where requests meet).
+
+=================  ============================
+Port               Logic
+=================  ============================
+``s_axi_awready``  ``aw_ready & ~cfg_reset``
+``s_axi_wready``   ``w_ready & ~cfg_reset``
+``s_axi_arready``  ``ar_ready & ~cfg_reset``
+``s_axi_bvalid``   ``b_valid & ~cfg_reset``
+``s_axi_rvalid``   ``r_valid & ~cfg_reset``
+=================  ============================
+
+For the chip this means:
+
+* They are combinational from the synchronizer's last flop
+  (``u_cfg_rst.stage[2]``) through the reset's fanout tree, which also
+  serves the whole register block. That path, and not the flag's own, sets
+  their clock-to-output time. The timing models of both modes carry it as
+  a second ``cfg_clk`` arc of each of the five pins.
+* They are timed only as ``cfg_clk`` outputs. The flag and the reset can
+  change at the same edge, so a pin can pulse for a fraction of a cycle as
+  the reset rises, and it must be sampled on ``cfg_clk`` only.
+* A response that is pending when ``cfg_reset`` rises is withdrawn without
+  a handshake.
+
+``s_axi_rvalid`` has the slowest of these paths. In mode shift the AXI
+outputs are idle and bounded by 600 ps, and this path is the worst of that
+bound. Release 1.1 at SS, from our timing of the final layout with the
+flow's own extraction, one corner a session (and sign-off's slack in
+shift):
+
+=====  ==============  ========================  ===================
+Mode   Bound           Delay from the flop       Slack
+=====  ==============  ========================  ===================
+func   850 ps budget   470.9 ps (771.6 ps from   +526.4 ps
+                       the ``cfg_clk`` pin)
+shift  600 ps          470.9 ps                  +129.1 ps (sign-off
+                                                 +133.2 ps)
+=====  ==============  ========================  ===================
+
+Release 1.0 read +643.7 ps in func and +246.5 ps in shift in the same
+timing. The ECO's gates on the synchronizer's output net took the
+difference (record R06, Later analysis).
 
 Resets
 ======
@@ -460,15 +514,17 @@ Open items
 
 * The abstract's SIZE is the bounding box, and the kit has no overlap layer
   to describe the L. The chip's overlap check must follow the obstructions.
-* The delivered SDC is exact for setup at SS and hold at FF only.
+* No single SDC serves every corner. Each delivered copy is exact for setup
+  and hold at its own corner only, so the chip must time each corner in a
+  session of its own with that corner's files (Port budgets).
 * In shift the open timer passes no edge through a clock gate whose test
   enable is held at 1, so its read-back leaves the 8,896 endpoints behind the
   gates untimed, with the delivered and the source constraints alike.
   Sign-off times them.
-* The timing models are written for mode func only, so ``scan_en``, which
-  func holds at 0, has no arc in them. The model writer leaves out path
-  exceptions given with ``-through`` or ``-to``, so a model may be tighter
-  than the block.
+* ``scan_en`` has no arc in the timing models of either mode, because each
+  mode holds it by case analysis, so the models cannot time a change of
+  ``scan_en`` itself. The model writer leaves out path exceptions given with
+  ``-through`` or ``-to``, so a model may be tighter than the block.
 * ``s_axi_wdata[6:5]`` reach nothing inside the block, because those bits
   of every register are unused, so the models have no arc for them.
 * The pair ``cfg_clk`` and ``core_clk`` was read for hold at FF only. Hold

@@ -79,8 +79,9 @@ DESKEW_LOST other than once for a lane event and never for a core reset, or
 counted more than one lone marker. The last moment at which a link was seen
 not deskewed was at most 1,293.0 ns after a core reset's restart (bound
 1,304.4 ns) and 1,270.6 ns after a lane event (bound 1,288.4 ns). Two core
-sweeps show an ``s`` after an ``a``; the check requires only that no ``b``
-follows an ``a``, and why those trials straddled was not analysed.
+sweeps show an ``s`` after an ``a``. The check requires only that no ``b``
+follows an ``a``. Those trials come from the sweep and not from the block
+(Later analysis).
 
 The overflow run passes with the outcomes of the plan (Hold limit): from 8
 to 11 blocks each link acquired, lost deskew with OVERFLOW on its leading
@@ -152,13 +153,21 @@ From the ECO's run::
 
 The [frozen] table starts from release 1.0's routed database after its hold
 stage and keeps ports, pins, pin order, outline, placement and the clock
-tree: 0 changes in each, with the 13 removed cells listed under except. The
-change targets (added at most 23, removed 13, moved 0, resized 0, nets 98)
-were written from the patch's summary, but after a first partial run had
-shown 83 rerouted nets (see below). gatesim ran every run of the bench list,
-the hand-off and restart runs among them, on the resynthesized netlist and
-the ECO's routed netlist from four starts each. The ECO's mutant check caught
-27 of 30 and 18 of 20.
+tree: 0 changes in each, with the 13 removed cells listed under except.
+gatesim ran every run of the bench list, the hand-off and restart runs among
+them, on the resynthesized netlist and the ECO's routed netlist from four
+starts each. The ECO's mutant check caught 27 of 30 and 18 of 20.
+
+The change targets (added at most 23, removed 13, moved 0, resized 0, nets
+98) were not set before the change was laid in. They were written into the
+configuration after the layout stage had run and after the partial run below
+had counted 83 rerouted nets. The four cell targets are the counts of the
+patch's summary and the stage's rule that no cell of the start moves or
+changes size, so they follow from the patch alone. The nets target does not.
+The patch touched 78 nets, the partial run had already counted 83, and the
+allowance of a quarter that gives 98 was chosen with the 83 known. Its goal
+check therefore records the run's own figure and is no test of the layout
+against a target set beforehand.
 
 ================================  ====================  ====================
 Figure (sign-off, this build)     Release 1.0           Release 1.1 (ECO)
@@ -181,10 +190,10 @@ router and drc violations         0, 0                  0, 0
 The worst shift-mode setup path is now the set_max_delay path from the cfg
 reset synchronizer ``u_cfg_rst.stage[2]`` to ``s_axi_rvalid``, which read
 +245.4 ps in release 1.0; the OVERFLOW registers that the patch rewired take
-their synchronous reset from that synchronizer. Its cause was not analysed
-further. The resynthesized netlist has 365 fewer cells than release 1.0's;
-it serves only as the equivalence reference, and the layout keeps release
-1.0's cells.
+their synchronous reset from that synchronizer. The cause was found later
+(Later analysis). The resynthesized netlist has 365 fewer cells than release
+1.0's; it serves only as the equivalence reference, and the layout keeps
+release 1.0's cells.
 
 The own checks on the ECO's layout in the same target all passed: scan shift
 (20 chains, 1,520 shift cycles each), the four-state reset check on the
@@ -236,11 +245,78 @@ The 13 removed cells were then listed under ``[frozen] except``. The
 allowance of a quarter on nets (98 against the patch's 78 touched) was chosen
 knowing the 83 above.
 
+Later analysis
+--------------
+
+Two findings of this record were looked into after sign-off, on the same
+layouts and patched sources, with nothing rebuilt.
+
+The shift-mode path to ``s_axi_rvalid`` was timed on both final layouts in
+mode shift at SS alone, with the flow's own SPEF of each layout. It read
++246.5 ps on release 1.0 and +129.1 ps on release 1.1 (sign-off +245.4 and
++133.2 ps). Stage by stage, on the edge that is worst in release 1.1 (the
+port falling), in ps and fF:
+
+==========================  ============  ====================  ====================  ======
+Stage                       Cell          Release 1.0           Release 1.1           Change
+                                          fanout, load, delay   fanout, load, delay
+==========================  ============  ====================  ====================  ======
+``u_cfg_rst.stage[2]`` QN   SDFHx1        2, 2.9, 77.9          5, 14.8, 141.3        +63.4
+``_47292_``                 INVx4         17, 20.4, 44.0        19, 21.9, 87.1        +43.1
+``_53339_``                 INVx3         8, 18.2, 67.3         7, 15.9, 77.7         +10.4
+``_47301_``                 NOR2x1        2, 5.4, 72.5          2, 5.4, 73.9          +1.4
+``output8972``              BUFx2         1, 5.1, 65.2          1, 5.1, 65.5          +0.3
+wires (5)                                 23.9                  25.3                  +1.4
+arrival at the port                       351.0                 470.9                 +119.9
+==========================  ============  ====================  ====================  ======
+
+The first two stages took 107 of the 120 ps. The patch connects the C pins
+of three new AO221 gates (``eco_cell_1``, ``eco_cell_7``, ``eco_cell_10``,
+the next state of ``u_regs.overflow_flags[0]`` to ``[2]``) to ``_12235_``,
+the output net of the synchronizer flop itself. The stage placed them beside
+the flags they feed, 35 to 61 um south of the flop, so that net grew from
+0.86 um and 2.9 fF to 81.85 um and 14.8 fF. The flop's x1 output drives it
+with a 190 ps slew instead of 48 ps, and that slew slows the INVx4 behind it.
+The fourth new cone loads the INVx4's own net with two pins more, and the
+removed gate ``_54300_`` lightens the INVx3's net. No buffer of the tree
+changed and no cell moved. The patch finder takes the first logic net of the
+right function in name order, so it took the root of the reset tree and not
+a leaf near the flags, and the ECO stage does no repair on the nets it
+touches. The other four AXI handshake outputs hang on the same tree and lost
+107 to 112 ps as well.
+
+The straddled core reset trials were traced with a copy of the patched bench
+that prints, for each core reset trial, when each buffer resumed writing, when
+each lane's marker came and whether it was written, and in each core cycle
+what each deskew saw at its heads. The run (seed 1) gave the same outcomes as
+above. The sweep moves the marker word by half a block (0.62 ns) a trial
+against the core reset pin. The end of the restart, the cycle in which both
+lanes of a link show lock at the deskew after their buffer handshakes
+(rob_rx plan, Buffer restart), came 18.8 to 21.4 ns after the pin's release
+over the 74 core trials, because each handshake and lock crossing lands on a
+core or lane edge whose phase differs from trial to trial. At the edge of
+the straddle range that spread is larger than the step. Times below count
+from the pin's release:
+
+* Link 0, third core sweep, offset 43. The leading lane 1 wrote its marker
+  at 16.5 ns and it reached the head at 19.6 ns, one core cycle before lane
+  0's lock came through at 20.5 ns. A link with a lane out of lock pops both
+  heads, so the marker went with the restart. At offsets 42 and 44 the
+  restart ended in the very cycle in which the marker reached the head, and
+  the word acquired.
+* Link 1, fourth core sweep, offsets 43 and 44. At 43 the leading lane 2's
+  marker reached the head at 19.1 ns against a restart end at 21.0 ns. At 44
+  it came at 17.0 ns, before lane 2 resumed writing at 18.2 ns, and was not
+  written.
+
+In each of them the block did what the plan states for a restart that ends
+between the two markers of a word: one lone marker, no OVERFLOW bit, no
+DESKEW_LOST, and the next word deskewed within the bound. The order check of
+the bench allows an ``s`` among the others at either edge for this reason.
+
 Open
 ----
 
 * The surviving mutant of the change above.
 * The shift-mode path from the cfg reset synchronizer lost 112 ps to the ECO
-  for a reason not analysed; it keeps +133.2 ps.
-* Two core reset trials straddled after a trial that deskewed at once; not
-  analysed.
+  (Later analysis). It keeps +133.2 ps, and no fix has been made.

@@ -5,9 +5,9 @@ include flow/sim.mk
 include flow/reports.mk
 include flow/views.mk
 -include model/model.mk
-include tests/formal/formal.mk
 include eco/eco.mk
 include lp/lp.mk
+include tests/formal/formal.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/rob_rx.toml
@@ -21,10 +21,10 @@ CI_DIR  := build/ci
 # the restart run on release 1.0's RTL, which must fail, and the mutants of the release 1.1 change,
 # the layout through placement, the equivalence of the placed netlist with the RTL, the early
 # sign-off on the placed DEF, the floorplan and scan targets, and the documents. The function
-# checks of release 1.2's patched copy run as well.
+# checks of release 1.2's patched copy and the proof of its SRAM clock gates run as well.
 .PHONY: test function early equiv-place constraints-place doc-check
-test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants lp-function place \
-  constraints-place equiv-place early check-layout
+test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants lp-function sram-gate-proof \
+  place constraints-place equiv-place early check-layout
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function

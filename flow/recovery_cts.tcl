@@ -178,17 +178,19 @@ foreach name $macros {
   set channel_side [expr {$pin_x > $middle ? 1 : -1}]
   set buffer_x [expr {$pin_x + 3.0 * $channel_side}]
 
-  # The gate stands at the tap, and the driver after it takes the long wire,
-  # since the gate's own drive is that of a small buffer.
+  # The gate stands beside the macro, next to the logic of its enable, with
+  # the buffer that drives the macro's pin after it. The driver at the tap
+  # takes the long wire. At the tap, the gate's enable wire ran up to 90 um and
+  # missed setup by 95 ps before repair.
   set gate [dict get $sram_gates $name]
   lassign [best_tap $taps [expr {$sram_target - 90.0}] $buffer_x $pin_y] tap_net - tap_x tap_y
   [$gate findITerm CLK] connect $tap_net
-  $gate setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+  $gate setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
   set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] \
     -location [list $buffer_x $pin_y] -buffer_name sram_clock -net_name sram_clock]
-  set driver [insert_buffer -buffer_cell $sram_driver -load_pins [get_pins [get_full_name $buffer]/A] \
+  set driver [insert_buffer -buffer_cell $sram_driver -load_pins [get_pins [$gate getName]/CLK] \
     -location [list $tap_x $tap_y] -buffer_name sram_clock_driver -net_name sram_clock_driver]
-  dict set sram_buffers $name [list [$gate getName] [get_full_name $driver] [get_full_name $buffer]]
+  dict set sram_buffers $name [list [get_full_name $driver] [$gate getName] [get_full_name $buffer]]
 }
 
 set pad_buffer BUFx2_ASAP7_75t_L

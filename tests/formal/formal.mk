@@ -43,3 +43,23 @@ $(FORMAL_DIR)/link_deskew_m7.sv: rtl/link_deskew.sv tests/formal/mutant7.patch
 	mkdir -p $(FORMAL_DIR)
 	patch -s -F 0 -r - -o - rtl/link_deskew.sv tests/formal/mutant7.patch > $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
+
+# SRAM CLOCK GATE PROOF
+# The wrappers are those of release 1.2's patched copy (lp/lp.mk).
+SRAM_GATE_SRC     := $(LP_SRC)
+SRAM_GATE_MUTANTS := $(FORMAL_DIR)/sram_256x64_pending0.sv $(FORMAL_DIR)/sram_256x64_ce_only.sv
+SRAM_GATE_TASKS   := narrow:PASS wide:PASS pending_zero:FAIL enable_ce:FAIL any_start:FAIL cover:PASS
+
+.PHONY: sram-gate-proof
+sram-gate-proof: $(SRAM_GATE_SRC)/applied $(SRAM_GATE_MUTANTS)
+	rm -rf $(FORMAL_DIR)/sram_gate_*
+	@start=$$(date +%s); failed=0; \
+	$(call formal_run,sram_gate,$(SRAM_GATE_TASKS)); \
+	echo "sram gate proof: $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -ne 0 ]; then echo "sram gate proof: failed, see $(FORMAL_DIR)/sram_gate.log"; fi; \
+	exit $$failed
+
+$(FORMAL_DIR)/sram_256x64_%.sv: $(SRAM_GATE_SRC)/applied tests/formal/sram_gate_%.patch
+	mkdir -p $(FORMAL_DIR)
+	patch -s -F 0 -r - -o - $(SRAM_GATE_SRC)/rtl/sram_256x64.sv tests/formal/sram_gate_$*.patch > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@

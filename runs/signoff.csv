@@ -33,3 +33,20 @@ rob_rx_eco,setup_slack_ns,0.084163
 rob_rx_eco,synth_cells,42375
 rob_rx_eco,timed_endpoints,55322
 rob_rx_eco,wire_length_um,564040
+rob_rx_lp,bench_cycles,14579
+rob_rx_lp,bench_drain_pkts_per_kcycle,996.1
+rob_rx_lp,bench_release_latency_cycles,6
+rob_rx_lp,bench_sustained_pkts_per_kcycle,303
+rob_rx_lp,cell_area_um2,8821.18
+rob_rx_lp,core_area_um2,48802.6
+rob_rx_lp,die_area_um2,49761.7
+rob_rx_lp,excepted_endpoints,5448
+rob_rx_lp,exceptions,14
+rob_rx_lp,hold_slack_ns,0.006781
+rob_rx_lp,max_delays_ns,0.6
+rob_rx_lp,period_ns,0.941176
+rob_rx_lp,power_mw,50.617
+rob_rx_lp,setup_slack_ns,0.062064
+rob_rx_lp,synth_cells,42985
+rob_rx_lp,timed_endpoints,55358
+rob_rx_lp,wire_length_um,556716

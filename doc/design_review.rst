@@ -418,3 +418,115 @@ and, in its gate-level check, on the synthesized and routed netlists.
        deskewed.
      - none
      - Documented.
+
+Review of release 1.2
+=====================
+
+The power recovery of release 1.2 (plan, Power recovery) adds a clock gate
+to each SRAM wrapper, stitches the scan chains again along the clock tree and
+moves hold repair to the routed database. Before its sign-off the plan, the
+RTL patch (``lp/rtl.patch``) and the layout scripts went to a reviewer with
+the requirements and the plan. The reviewer ran one wrapper-level simulation
+of the patched 256x64 wrapper beside the bench's macro model on the free
+clock, over directed cases and 20,000 random cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 16 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - A read in the first cycle of a core reset loses the edge that ends
+       it, since the reset cleared ``read_pending``. The model then shows
+       the word instead of its complement until the group's next access
+       (7 cycles in the directed case, 50 in the random run). The store
+       captures in none of them.
+     - medium
+     - ``read_pending`` has no reset. The claim is restated as: every edge
+       that the gate removes has ``ce`` low and follows an edge without a
+       read, and such an edge changes nothing in the macro.
+     - wrapper simulation; ``make sram-gate-proof``
+     - Fixed. ``make sram-gate-proof`` proves both wrappers (tasks narrow and
+       wide). The bench and gate-level runs pass on release 1.2 (R07).
+   * - P2
+     - In a four-state simulation the gated macro's output stays unknown
+       after reset until the group's first access. The reset X-check reads
+       ``out_data`` only with ``out_valid`` high, so it would not show this.
+     - medium
+     - As P1. The unknown edge then comes with ``ce`` low and clears the
+       model's read state.
+     - wrapper simulation; ``make lp-reset-xcheck``
+     - Fixed by P1. The proof starts ``read_pending``, the gate's latch and
+       the read state free. The reset X-check passes on release 1.2's RTL
+       and netlist, but does not read the macro outputs.
+   * - P3
+     - Nothing sees whether the gate is transparent. With ``read_pending``
+       held at 0 every bench run passes, and equivalence compares two
+       netlists that hold the same gate.
+     - medium
+     - A formal proof that the gated macro model gives the ungated one's
+       output in every cycle, with negative runs that must fail.
+     - ``make sram-gate-proof``
+     - Fixed. The proof passes, and its runs with ``read_pending`` held at
+       0 and with ``ce`` alone fail as required. It runs in CI.
+   * - P4
+     - The plan gave no clock figure or enable budget for the gate, and on a
+       first layout repair put small buffers on one macro's clock wire, which
+       left its clock 23.8 ps after the core mean instead of ahead of it.
+     - medium
+     - Figures stated (plan, Power recovery). The macro clock chains and
+       their wires are held from repair, and the hold stage fails a layout
+       where a macro's clock leads by less than 30 ps.
+     - hold stage gate
+     - Fixed. On release 1.2's layout every macro clock leads by 40.9 ps
+       or more in the flow's timing and 47.0 ps or more in the own clock
+       tree report at SS, and the gates' enables keep 108 ps of setup
+       (R07).
+   * - P5
+     - The three ``read_pending`` registers of a group are equal, and the
+       late accept now also drives them.
+     - low
+     - Kept: each macro's wrapper owns its gate and clock chain, and the
+       two extra registers a group cost about 1 um2. The accept path's
+       slack is read in sign-off.
+     - sign-off slack
+     - Kept. Sign-off setup passes at +62.1 ps (R07).
+   * - P6
+     - The duty figures of ``ce`` named no run, and "1.345 pJ on every
+       edge" read alone halves the power.
+     - medium
+     - The run is named (R07, Baseline), and the energy is per rising and
+       per falling edge.
+     - none
+     - Documented.
+   * - P7
+     - The 100 um2 of the margin step counted scan links that the chain step
+       already claims. About 30 um2 follows, and the sum falls short of the
+       532 um2 needed by 5 um2.
+     - medium
+     - Estimate corrected to 30 um2, and the plan says that the target
+       rests on the chain step.
+     - sign-off placement check
+     - Met: 8,821.2 um2 in sign-off (R07). Hold buffers fell from 835.0
+       to 131.5 um2, 524 um2 of it by the chain step alone (attempt 1).
+   * - P8
+     - The 6 ps kept at sign-off had no derivation, and 8 ps less the
+       extraction gap leaves 5.6 ps.
+     - medium
+     - The flat-timing allowance is dropped. The hold stage aims at 8 ps on
+       the flow's extraction, and R07 gives the slack that sign-off reads.
+     - sign-off slack
+     - Sign-off reads +6.8 ps of hold at FF on the layout whose flow timing
+       read +8.0 ps (R07). The per-endpoint gap was not measured.
+   * - P9
+     - Wording: the edge-sequence claim and the 50 ps lead no longer
+       describe the path.
+     - low
+     - Reworded in the plan and the wrapper.
+     - none
+     - Documented.

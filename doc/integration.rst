@@ -10,11 +10,67 @@ SRAM macros, and the chip takes it as the hand-off views below. Port meanings,
 budgets and the register map are in the rob_rx interface notes, and the
 floorplan and clocking in the rob_rx plan.
 
-The views are those of release 1.1, the functional ECO on release 1.0's
-routed layout (record R06). Figures come from that layout, its views from
-``make views`` and the sign-off run that ``make signoff`` starts on it. Where
-a figure is quoted from release 1.0's layout of commit a77e29b (record R04),
-the text says so. The ECO moved none of those figures by more than 0.4 ps.
+The views are those of release 1.2, a new layout of release 1.1's RTL in
+which each SRAM wrapper gates its macro's clock, on release 1.1's outline,
+pins and macro places (record R07). Figures come from that layout, from the
+views that ``make views`` builds from it, from the project's own reports on
+it (clock trees, clock slew, Gray buses, scan chains) and from its sign-off
+run (``signoff run signoff/rob_rx_lp.toml``, R07). Where a figure is quoted
+from an earlier release, the text says so.
+
+Changes in release 1.2
+======================
+
+Release 1.2 cuts power. For the chip it is a drop-in replacement for
+release 1.1, with new timing figures.
+
+What changed:
+
+* SRAM clocks. Each SRAM wrapper gates its macro's clock with the project's
+  clock gate. The gate is open in a cycle with ``ce`` and in the cycle after
+  a read, and ``scan_en`` opens it in shift. The macros' outputs are those
+  of a free-running clock in every cycle in which the block captures them
+  (rob_rx plan, Power recovery), so nothing changes at the ports. The gates
+  add six flops (``read_pending``, without reset), which brings the scan
+  flops to 12,884.
+* Power. The workload run reads 50.62 mW at TT against 61.70 mW for
+  release 1.1 (Power and grid).
+* Timing views. The layout is new from synthesis on, so every timing model,
+  every SDC's budget numbers (the clock arrivals in each file's header) and
+  every SPEF is new. Each must be taken from release 1.2's views, per mode
+  and corner (Port budgets, Views).
+* Scan. The chains are stitched again along the clock tree's leaf nets once
+  the tree is built. The 20 ports and the domain of each chain are the same,
+  and the chain lengths and the order of flops are new (Scan).
+* Hold. Hold is repaired to 8 ps on the routed and extracted database
+  (releases 1.0 and 1.1 aimed at 11 ps). Sign-off reads +6.8 ps at FF
+  against +9.3 ps for release 1.1.
+
+Release 1.2's sign-off run (``signoff run signoff/rob_rx_lp.toml``, record
+R07) ended ``SIGNOFF PASS`` with 29 checks passed. Its figures against those
+of release 1.1 (record R06):
+
+================================  ==================  ==================
+Figure (sign-off)                 Release 1.1         Release 1.2
+================================  ==================  ==================
+setup, worst (SS)                 +84.2 ps            +62.1 ps
+hold, worst (FF)                  +9.3 ps             +6.8 ps
+static IR drop, worst rail        1.47 %              1.47 %
+power (TT, workload run)          61.70 mW            50.62 mW
+routed wire length                564,040 um          556,716 um
+================================  ==================  ==================
+
+In release 1.2 the worst setup path ends on the enable of a clock gate of
+the store's write registers, and the worst hold path runs from link 1's
+deskew into its framer, both in ``core_clk``. Neither touches a port.
+
+What did not change: ports, pins, pin order, outline, macro places, the
+power grid, the clocks and the source constraints of both modes, the rules
+by which the port budgets are written, and every timing exception with its
+written reason. The abstract is the same file. We compared
+``build/views/rob_rx.lef`` with release 1.1's abstract, written by the same
+views step from release 1.1's routed database, and ``diff`` found no
+difference, so the LEF is byte for byte that of releases 1.0 and 1.1.
 
 Changes in release 1.1
 ======================
@@ -90,7 +146,7 @@ east   ``out_data``, ``out_valid``, ``out_ready``          578    M4, M6  y 31.3
   ``cfg_clk`` (M7, x 73.4) and ``cfg_rst_n``, the AXI read channels and
   ``core_rst_n``, one pin every 0.732 um.
 * ``core_clk`` enters on M7 over the middle of the 18.3 um channel between
-  the two macro columns (x 146.2 to 164.4), close to the centre of its 8,270
+  the two macro columns (x 146.2 to 164.4), close to the centre of its 8,276
   registers. The chip must bring it there aligned with ``cfg_clk``, whose
   pin is 82 um to the west.
 * The output bus spans 160 um centred at mid height on the east edge, facing
@@ -112,21 +168,19 @@ Clock pin       Edge    Frequency     Relation
 ``cfg_clk`` and ``core_clk`` are timed as one synchronous pair with no
 exception, and the registers read the core counters directly. The chip must
 therefore bring both clocks to the block's pins with their rising edges
-aligned. The worst paths between the two leave the room below (``make views``,
-timing read-back), which bounds the misalignment at the pins:
+aligned. The worst paths between the two leave the room below (``make views``
+on release 1.2, timing read-back with the delivered SDC of each corner), which
+bounds the misalignment at the pins:
 
-===========================  ============  ===========
-Paths                        setup at SS   hold at FF
-===========================  ============  ===========
-``core_clk`` to ``cfg_clk``  127.2 ps      12.8 ps
-``cfg_clk`` to ``core_clk``  315.8 ps      36.7 ps
-===========================  ============  ===========
+===========================  ===========  ==========  ==========  ==========
+Paths                        Setup at SS  Hold at SS  Hold at TT  Hold at FF
+===========================  ===========  ==========  ==========  ==========
+``core_clk`` to ``cfg_clk``  131.8 ps     35.5 ps     26.3 ps     20.2 ps
+``cfg_clk`` to ``core_clk``  281.5 ps     84.1 ps     44.5 ps     21.3 ps
+===========================  ===========  ==========  ==========  ==========
 
-So at FF ``cfg_clk`` may arrive at most 12.8 ps after ``core_clk`` and at
-most 36.7 ps before it. The views run did not read hold between the pair at
-SS. Sign-off's worst hold at SS over every path is 21.1 ps, so the chip should
-keep ``cfg_clk`` within 12.8 ps after and 21.1 ps before ``core_clk`` until
-the pair is read at SS.
+Hold is tightest at FF in both directions. So ``cfg_clk`` may arrive at most
+20.2 ps after ``core_clk`` and at most 21.3 ps before it, at every corner.
 
 The lane clocks are asynchronous to everything. The two lanes of one link
 carry one far-end rate, so only their phase differs. Every crossing is timed
@@ -134,9 +188,9 @@ with a 600 ps bound and no hold check, as the SDC's written reasons say.
 
 The SDC holds every pin of every clock path to 70 ps at every corner
 (``set_max_transition -clock_path``). The sign-off command's electrical check
-does not judge that limit, so the project's own clock-slew report
-(``make own-reports``) holds it. On the final layout the worst tree pin reads
-63.0 ps (``core_clk`` at SS) and the worst register clock pin 52.4 ps.
+does not judge that limit, so the project's own clock-slew report holds it.
+On release 1.2's layout the worst tree pin reads 55.3 ps (``core_clk`` at
+SS) and the worst register clock pin 53.6 ps (clock slew report).
 
 Insertion delay
 ---------------
@@ -151,25 +205,27 @@ registers (clock trees report).
 ============  =========  ===============  =============  ===============  =============
 Clock pin     Registers  SS early / late  SS late range  FF early / late  FF late range
 ============  =========  ===============  =============  ===============  =============
-``core_clk``  8,270      258.7 / 306.3    299.2 - 334.7  157.9 / 184.2    182.2 - 203.8
-``cfg_clk``   160        260.2 / 300.4    301.4 - 304.5  151.8 / 173.6    174.7 - 177.6
-``rx_clk0``   1,112      149.6 / 182.2    182.1 - 188.4  90.3 / 107.8     106.9 - 114.4
-``rx_clk1``   1,112      150.5 / 183.2    180.8 - 191.7  90.3 / 107.7     107.0 - 113.2
-``rx_clk2``   1,112      170.5 / 205.3    204.6 - 212.6  104.1 / 123.1    120.5 - 132.2
-``rx_clk3``   1,112      193.6 / 230.3    227.3 - 239.3  118.2 / 138.6    139.1 - 147.1
+``core_clk``  8,276      265.6 / 314.2    308.5 - 343.3  162.3 / 189.3    186.3 - 209.0
+``cfg_clk``   160        259.7 / 300.0    300.6 - 305.5  151.6 / 173.5    174.3 - 178.7
+``rx_clk0``   1,112      168.8 / 203.8    201.2 - 213.0  101.7 / 120.3    120.4 - 126.0
+``rx_clk1``   1,112      146.3 / 178.0    176.1 - 186.1  87.4 / 104.1     103.6 - 109.2
+``rx_clk2``   1,112      165.6 / 200.4    199.0 - 208.3  99.9 / 118.5     118.5 - 124.5
+``rx_clk3``   1,112      184.2 / 222.1    216.4 - 231.2  112.2 / 132.8    133.3 - 142.8
 ============  =========  ===============  =============  ===============  =============
 
-All values are in ps from the clock pin. Note that the clock trees report
-extracts its own parasitics from the layout's DEF, without the metal
-resistances that the layout's database holds, and its arrivals read 3 to 6 ps
-later than those of the views. That is why the ``cfg_clk`` means, and that of
-``rx_clk3`` at FF, sit just below their ranges.
+All values are in ps from the clock pin, on release 1.2's layout. Note that
+the clock trees report extracts its own parasitics from the layout's DEF,
+without the metal resistances that the layout's database holds, and its
+arrivals read 3 to 7 ps later than those of the views (``core_clk`` late mean
+321.1 against 314.2 ps at SS). That is why the ``cfg_clk`` means, and those
+of ``rx_clk0`` and ``rx_clk3`` at FF, sit just below their ranges.
 
-The six SRAM clock pins hang on the ``core_clk`` tree 51.5 to 61.1 ps ahead
-of the register mean at SS (clock trees report), on purpose, to cover the
-macros' 55 ps input hold. The largest insertion, 334.7 ps on ``core_clk`` at
-SS, is within the specification's 350 ps, and the largest skew in one domain
-is 35.5 ps (``core_clk`` at SS) against 80 ps.
+The six SRAM clock pins hang on the ``core_clk`` tree behind their wrappers'
+clock gates, 47.0 to 73.0 ps ahead of the register mean at SS (clock trees
+report), on purpose, to cover the macros' 55 ps input hold. The largest
+insertion, 343.3 ps on ``core_clk`` at SS, is within the specification's
+350 ps, and the largest skew in one domain is 34.8 ps (``core_clk`` at SS)
+against 80 ps.
 
 Port budgets
 ============
@@ -180,10 +236,11 @@ chip balances its clock to that arrival. The budgets are those of the interface
 notes: 420 ps on the lanes, 470 ps on ``out_*``, 850 ps on the AXI ports and
 1.5 ns on the scan ports in shift, with 0 ps as the earliest arrival.
 
-The arrivals differ by up to 122 ps between SS and FF (``core_clk`` late
-mean), so one set of numbers cannot be exact at every corner. We deliver the
-constraints as one file for each mode and corner, and each file writes the
-budgets as plain numbers against the arrivals of its own corner:
+The arrivals differ by up to 126.5 ps between SS and FF (``cfg_clk`` late
+mean, and 124.9 ps for ``core_clk``), so one set of numbers cannot be exact
+at every corner. We deliver the constraints as one file for each mode and
+corner, and each file writes the budgets as plain numbers against the
+arrivals of its own corner:
 
 * an input's ``-max`` delay is the budget plus the late mean, and its
   ``-min`` delay 0 plus the early mean;
@@ -210,27 +267,27 @@ A file is exact for both checks at its own corner and must not be used at
 another one. Each corner is timed in a session of its own, with its own file.
 Taken at the wrong corner, a file is off by the difference of the means and
 is optimistic in one of the two checks. With the FF file at SS, for example,
-hold on the AXI outputs would read 108 ps better than it is.
+hold on the AXI outputs would read 108.1 ps better than it is.
 
-The ``out_data`` delays of mode func show the counting. The lanes go the
-same way, ``rx_data0`` getting ``-max 602.22`` (420 + 182.22) and ``-min
-149.59`` at SS.
+The ``out_data`` delays of mode func in release 1.2's views show the
+counting. The lanes go the same way, ``rx_data0`` getting ``-max 623.79``
+(420 + 203.79) and ``-min 168.85`` at SS.
 
 ======  ============================  =============================
 Corner  ``-max``                      ``-min``
 ======  ============================  =============================
-SS      163.74 (470 - 306.26)         -258.70 (0 - 258.70)
-TT      242.02 (470 - 227.98)         -194.17 (0 - 194.17)
-FF      285.80 (470 - 184.20)         -157.92 (0 - 157.92)
+SS      155.80 (470 - 314.20)         -265.64 (0 - 265.64)
+TT      235.78 (470 - 234.22)         -199.56 (0 - 199.56)
+FF      280.71 (470 - 189.29)         -162.35 (0 - 162.35)
 ======  ============================  =============================
 
 We deliver no copy without a corner. One that is pessimistic at every corner
 would need the largest late mean for an input's ``-max``, the smallest late
 mean for an output's ``-max``, the smallest early mean for an input's
 ``-min`` and the largest early mean for an output's ``-min``. For ``out_*``
-that is ``-max 285.80`` at SS, 122.1 ps tighter than the exact 163.74, while
-the worst ``out_*`` setup path has only 108.5 ps at SS. Such a copy would show
-a setup miss that the block does not have.
+that is ``-max 280.71`` at SS, 124.9 ps tighter than the exact 155.80, while
+the worst ``out_*`` setup path has only 105.0 ps at SS (timing read-back).
+Such a copy would show a setup miss that the block does not have.
 
 AXI handshake outputs
 ---------------------
@@ -265,22 +322,33 @@ For the chip this means:
   a handshake.
 
 ``s_axi_rvalid`` has the slowest of these paths. In mode shift the AXI
-outputs are idle and bounded by 600 ps, and this path is the worst of that
-bound. Release 1.1 at SS, from our timing of the final layout with the
-flow's own extraction, one corner a session (and sign-off's slack in
-shift):
+outputs are idle and bounded by 600 ps, and this path is the worst output
+of that bound. We timed it on release 1.2's layout at SS with the flow's own
+extraction and the source constraints of each mode, one mode a session, as
+for release 1.1 (session script and reports in ``build/integ_lp``). The
+sign-off column is from R07's run:
 
-=====  ==============  ========================  ===================
-Mode   Bound           Delay from the flop       Slack
-=====  ==============  ========================  ===================
-func   850 ps budget   470.9 ps (771.6 ps from   +526.4 ps
-                       the ``cfg_clk`` pin)
-shift  600 ps          470.9 ps                  +129.1 ps (sign-off
-                                                 +133.2 ps)
-=====  ==============  ========================  ===================
+=====  ==============  ============================  ==============  ==============  ===============
+Mode   Bound           Release 1.2, delay from flop  Release 1.2     Release 1.2     Release 1.1
+                                                     slack           sign-off        slack (sign-off)
+=====  ==============  ============================  ==============  ==============  ===============
+func   850 ps budget   361.9 ps (661.5 ps from the   +635.8 ps       +645.0 ps       +526.4 ps (not
+                       ``cfg_clk`` pin)                                              read)
+shift  600 ps          361.9 ps                      +238.1 ps       +240.1 ps       +129.1 ps
+                                                                                     (+133.2 ps)
+=====  ==============  ============================  ==============  ==============  ===============
 
-Release 1.0 read +643.7 ps in func and +246.5 ps in shift in the same
-timing. The ECO's gates on the synchronizer's output net took the
+The other four outputs read +726.6 to +762.7 ps in func and +329.0 to
++365.1 ps in shift in the same timing (``s_axi_awready`` the least). The
+delivered SDC's timing read-back agrees for shift at SS (+238.1 ps). The
+worst path of the 600 ps bound in shift is now an input, ``s_axi_wvalid`` to
+the write data register, at +171.2 ps in the read-back and +180.9 ps in
+sign-off.
+
+Release 1.2 is synthesized from RTL that already holds release 1.1's change,
+so the synchronizer's output net again has two loads and 11.8 um of wire, as
+in release 1.0, which read +643.7 ps in func and +246.5 ps in shift in the
+same timing. In release 1.1 the ECO's three gates on that net took the
 difference (record R06, Later analysis).
 
 Resets
@@ -321,16 +389,19 @@ Chains   Domain      Count   Flops per chain
 4, 5     rx_clk2     2       556
 6, 7     rx_clk3     2       556
 8        cfg_clk     1       160
-9 - 18   core_clk    10      752
-19       core_clk    1       750
+9 - 18   core_clk    10      753
+19       core_clk    1       746
 =======  ==========  ======  ===============
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, 12,878 flops in all, as
-stitched in the final layout (scan chain report). The kit's scan flop has only
-an inverted output, so the chain inverts at every flop, which a pattern tool
-reads from the netlist. The scan shift run on the final netlist passed all 20
-chains, 1,520 shift cycles each. The stitching follows placement, so the
-order of flops in a chain must be taken from the delivered netlist.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, 12,884 flops in all, as
+stitched in release 1.2's layout (scan chain report). Release 1.1 had 752
+flops in chains 9 to 18 and 750 in chain 19, before the six SRAM gate flops
+were added. The kit's scan flop has only an inverted output, so the chain
+inverts at every flop, which a pattern tool reads from the netlist. The scan
+shift run on release 1.2's final netlist passed all 20 chains, 1,522 shift
+cycles each. The chains are stitched again along the clock tree's leaf nets
+once the tree is built, so the order of flops in a chain differs from
+release 1.1 and must be taken from the delivered netlist.
 
 Power and grid
 ==============
@@ -342,15 +413,33 @@ M9 straps. M9 is the top supply layer. In the abstract the VDD pin has 20
 shapes and the VSS pin 21, one on each M9 strap, and the straps stay out of
 the notch.
 
-The static IR drop in sign-off (R04) is 1.47% on VDD (10.3 mV) and 1.31% on
-VSS (9.2 mV), against 3% a rail. Sign-off took every M9 strap as an ideal
-source, so the chip's own drop down to the straps adds to these figures. The
-3% is shared between the levels, which leaves the chip 1.53% on VDD and
-1.69% on VSS at the block's straps. The IR analysis takes the
-specification's 4 mW for each 256x256 macro and 1.5 mW for each 256x64
-macro. The block draws 61.7 mW at typical with the workload's activity (R04
-sign-off), of which 37.8 mW is in the macros' own typical views, an
-estimate.
+The static IR drop in release 1.2's sign-off (R07) is 1.47% on VDD
+(10.3 mV) and 1.25% on VSS (8.7 mV), against 3% a rail. Sign-off took every
+M9 strap as an ideal source, so the chip's own drop down to the straps adds
+to these figures. The 3% is shared between the levels, which leaves the chip
+1.53% on VDD and 1.75% on VSS at the block's straps. The IR analysis takes
+the specification's 4 mW for each 256x256 macro and 1.5 mW for each 256x64
+macro.
+
+The block draws 50.62 mW at TT with the workload's activity, mode func, over
+the whole run (R07 sign-off). The macro share rests on the SRAMs' typical
+Liberty views and the fixed 19 mW of the IR figures, and is an estimate.
+
+=======================  ==================  ==================
+Group (sign-off, mW)     Release 1.1 (R07    Release 1.2 (R07
+                         baseline)           sign-off)
+=======================  ==================  ==================
+clock tree and gates     3.84                3.80
+sequential               11.00               11.03
+combinational            9.05                8.77
+macros                   37.82               27.01
+total                    61.70               50.62
+=======================  ==================  ==================
+
+Of the macro figure, 19.00 mW is the fixed allowance in both releases, and
+the SRAMs' own Liberty power fell from 18.82 to 8.01 mW because each macro
+now sees a clock edge only in a cycle with an access or right after a read.
+The standard cells draw 23.61 mW against 23.88 mW.
 
 SRAMs
 =====
@@ -368,6 +457,13 @@ What rests on the typical views is an estimate:
 * the early SRAM clock, sized against that hold;
 * the macros' power and their share of the IR drop.
 
+From release 1.2 each macro's clock is gated inside its wrapper. The gate
+stands beside the macro, and a buffer after it drives the macro's clock pin.
+It is open in a cycle with ``ce`` and in the cycle after a read, and
+``scan_en`` holds it open in shift. The chip sees no change at the ports,
+and the macros' clock pins keep their lead on the core registers (Insertion
+delay).
+
 The block's ports do not touch the macros. The read data passes a FIFO
 register before ``out_data``, so the port budgets and the Liberty models'
 port arcs rest on standard cells alone.
@@ -375,7 +471,8 @@ port arcs rest on standard cells alone.
 Views
 =====
 
-``make views`` builds the views from the final layout into ``build/views``.
+``make views`` builds the views from release 1.2's final layout into
+``build/views``.
 ``PNR_DIR`` and ``VIEW_DIR`` move the layout it reads and the folder it
 writes. Each timing view comes from a session of its own corner, because with
 several corners loaded a fast view gets slow delays. Each target depends on
@@ -441,10 +538,11 @@ The expected move comes from the reference register. The source constraints
 count from the register nearest the mean that the open timer sees. In shift
 that timer passes no edge through a clock gate whose test enable is held at 1,
 so its mean leaves out the gated registers and differs from the delivered one
-by up to 5.9 ps. The port paths move by that difference, and the read-back
-takes it off. Sign-off times the gated registers.
+by up to 4.0 ps on release 1.2's layout. The port paths move by that
+difference, and the read-back takes it off. Sign-off times the gated
+registers.
 
-Results of ``make views`` on the layout of release 1.0, commit 9fb8d1a:
+Results of ``make views`` on release 1.2's layout:
 
 =======================  ===============================================================  ======
 Read-back                Figures                                                          Result
@@ -453,8 +551,8 @@ layout                   box 223.668 x 222.480 um, 0 shapes in the notch, 6 SRAM
 abstract and models      993 ports on M4 to M7, 40 obstruction rectangles inside the L,   pass
                          6 models read with no warning, every budgeted port with an arc
                          (940 in func, 40 in shift)
-constraints and SPEF     12 sessions, 0 warnings, 0 unannotated nets, largest gap 1.8 ps  pass
-Gray buses               4 buses, worst delay 137.1 ps, worst spread 47.2 ps              pass
+constraints and SPEF     12 sessions, 0 warnings, 0 unannotated nets, largest gap 2.2 ps  pass
+Gray buses               4 buses, worst delay 103.7 ps, worst spread 15.6 ps              pass
 =======================  ===============================================================  ======
 
 The worst slack with each delivered SDC, and the largest gap against the
@@ -463,22 +561,23 @@ source constraints once the expected move is taken off:
 =====  ======  ============  ===========  ===========
 Mode   Corner  Setup (ps)    Hold (ps)    Gap (ps)
 =====  ======  ============  ===========  ===========
-func   SS      73.5          23.7         1.8
-func   TT      200.2         15.7         0.8
-func   FF      250.3         11.0         0.7
-shift  SS      180.6         25.3         0.6
-shift  TT      316.3         16.6         0.4
-shift  FF      389.8         9.5          0.2
+func   SS      53.7          18.8         2.2
+func   TT      193.0         12.3         1.1
+func   FF      241.5         8.1          0.5
+shift  SS      171.2         33.1         0.5
+shift  TT      310.4         18.1         0.3
+shift  FF      385.3         8.7          0.2
 =====  ======  ============  ===========  ===========
 
 In shift these leave out the 8,896 endpoints behind the clock gates, which
 sign-off times.
 
-Each read-back was seen to fail on a bad input in the same run's folder: a
-shape added in the notch of the GDS, a missing shift model, a shift model
-without the arcs of ``scan_in[3]``, a model SDC taken from another corner, a
-``rx_data2`` budget raised by 5 ps in the TT copy (and its model copy), and
-the FF SPEF cut at 60% of its length.
+Each read-back was seen to fail on a bad input when it was written, on
+release 1.0's views: a shape added in the notch of the GDS, a missing shift
+model, a shift model without the arcs of ``scan_in[3]``, a model SDC taken
+from another corner, a ``rx_data2`` budget raised by 5 ps in the TT copy (and
+its model copy), and the FF SPEF cut at 60% of its length. Those bad inputs
+were not run again on release 1.2's views.
 
 Gray buses
 ----------
@@ -490,21 +589,24 @@ file, and fails on a bus over a limit or on anything it can't read. It also
 searched every two-flop synchronizer of the layout (17, with 44 first stages)
 and every flop named for a Gray code (40). Only the four write pointers cross
 as Gray buses, and the other synchronizers carry separate levels. Summary of
-``rob_rx_gray_buses.rpt`` (``make views`` on the layout of release 1.0,
-commit 9fb8d1a), against 600 ps and 60 ps:
+``rob_rx_gray_buses.rpt`` (``make views`` on release 1.2's layout), against
+600 ps and 60 ps:
 
 ================  ======  ========  =========  =================
 Bus               Corner  Delay ps  Spread ps  Clocked spread ps
 ================  ======  ========  =========  =================
-u_eb0.write_gray  SS      96.8      6.7        6.6
-u_eb0.write_gray  FF      48.9      2.8        2.7
-u_eb1.write_gray  SS      96.8      5.1        4.8
-u_eb1.write_gray  FF      49.3      2.4        2.5
-u_eb2.write_gray  SS      137.1     47.2       47.1
-u_eb2.write_gray  FF      67.2      21.2       21.1
-u_eb3.write_gray  SS      92.6      2.5        2.4
-u_eb3.write_gray  FF      46.9      1.2        1.3
+u_eb0.write_gray  SS      103.7     15.6       15.9
+u_eb0.write_gray  FF      51.7      6.6        6.2
+u_eb1.write_gray  SS      94.5      5.0        4.9
+u_eb1.write_gray  FF      47.6      2.0        1.9
+u_eb2.write_gray  SS      95.7      6.3        5.9
+u_eb2.write_gray  FF      48.4      2.8        2.4
+u_eb3.write_gray  SS      93.1      3.5        5.6
+u_eb3.write_gray  FF      46.9      1.4        4.7
 ================  ======  ========  =========  =================
+
+Release 1.1 kept release 1.0's buses, whose worst was ``u_eb2.write_gray``
+at SS with 137.1 ps of delay and 47.2 ps of spread.
 
 The clocked spread also counts the clock skew inside the launching and the
 capturing registers.
@@ -527,13 +629,13 @@ Open items
   ``-through`` or ``-to``, so a model may be tighter than the block.
 * ``s_axi_wdata[6:5]`` reach nothing inside the block, because those bits
   of every register are unused, so the models have no arc for them.
-* The pair ``cfg_clk`` and ``core_clk`` was read for hold at FF only. Hold
-  between them at SS is bounded only by sign-off's worst hold at SS
-  (21.1 ps).
 * The SRAMs have typical views and no layout. Timing, power and IR drop that
   rest on them are estimates, and the GDS holds them empty.
 * The IR figures take every M9 strap as an ideal source. The chip's drop to
   the straps comes on top.
-* Hold has 9.2 ps of margin at sign-off (R04), at FF, and setup 84.2 ps at
-  SS. The hold ECO after routing added one buffer at each endpoint that read
-  under 11 ps at SS or FF (46 endpoints).
+* Hold has 6.8 ps of margin at sign-off (R07), at FF, and setup 62.1 ps at
+  SS. Release 1.2 repairs hold to 8 ps of slack on the flow's extraction
+  of the routed database (366 buffers in two rounds), where releases 1.0 and
+  1.1 aimed at 11 ps.
+* The ``core_clk`` insertion is 343.3 ps at SS against the specification's
+  350 ps (clock trees report), 6.7 ps of margin.

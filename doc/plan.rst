@@ -255,6 +255,78 @@ Static IR drop must stay within 3% on each rail, with 4 mW for each 256x256
 macro and 1.5 mW for each 256x64 macro. Flops and clock buffers are LVT, logic
 is LVT and RVT, and SLVT comes only from repair, within 35% of instances.
 
+Power recovery (release 1.2)
+----------------------------
+
+Release 1.2 must draw at most 59.0 mW on the workload run (func, TT, the whole
+run) and hold at most 9,000 um2 of standard cells, on release 1.1's outline,
+pins and macro places. Release 1.1 reads 61.70 mW and 9,531.8 um2 (record
+R07, Baseline). The SRAM allowance of 19 mW is fixed, so the cut of 2.70 mW
+must come from the other 42.70 mW: 18.82 mW of SRAM Liberty power and 23.88 mW
+of standard cells. The area must lose 532 um2. We recover at the causes that
+R07's baseline shows, in this order.
+
+* SRAM clock gates. Each macro's Liberty charges 1.345 pJ on each rising and
+  each falling clock edge, whatever ``ce`` is, which makes 2.86 mW a macro and
+  17.15 mW for the six on the free-running ``core_clk``. In release 1.1's
+  workload run (R07, Baseline) each group holds ``ce`` high in 26.5% of
+  cycles and reads in 13.3%. Each wrapper gets a ``clock_gate`` that opens in
+  a cycle with an access and in the cycle after a read. Every edge that the
+  gate removes has ``ce`` low and follows an edge without a read, and such an
+  edge changes nothing in the macro, so the macro's outputs are those of the
+  ungated macro in every cycle. The one exception is a macro that powers up
+  showing a finished read with no read pending: it keeps showing it until its
+  first access, in cycles in which nothing captures it. ``read_pending`` has
+  no reset, so that a read in the first cycle of a reset still gets its
+  closing edge. ``make sram-gate-proof`` proves both wrappers against the
+  macro model on a free clock, and fails if the register is held at 0 or the
+  gate follows ``ce`` alone. The macro then sees at most 39.8% of the
+  edges. Estimated gain 10.3 mW at least, for six gates, six flops and six OR
+  gates (about 3 um2 and under 0.05 mW).
+* Scan chains along the tree. 7,513 of the 10,288 hold buffers (602.6 um2,
+  0.26 mW) sit on scan links. Every failing link joins flops on two leaf
+  buffers, and the 5% derate on the unshared clock path costs more than
+  the nominal skew. On one leaf buffer no link would fail, with at least
+  13.3 ps of slack before margin. The clock tree stage therefore stitches the
+  chains again once the tree is built, leaf net by leaf net, so that only the
+  link from one leaf to the next can need a buffer. Estimated gain 500 um2 and
+  0.2 mW, with about one buffer left for each of some 650 leaf nets.
+* Hold repair at the margin that routing moves. Release 1.1 repaired hold at
+  10 ps of margin at the tree, again at global route (1,346 buffers, whose
+  cause R07 does not split), and at 11 ps on the routed database. Hold is now
+  repaired at the tree without a margin, not at global route, and once on the
+  routed and extracted database to 8 ps. Of the 1,335 endpoints off the scan
+  links, about 1,150 fail at 8 ps against all at 10 ps. Estimated gain 30 um2.
+
+The three steps add to about 527 um2 against the 532 um2 needed, so the area
+target rests on the chain step doing as estimated or better, and R07 records
+what each attempt measured.
+
+Each macro's clock chain runs from a tap of the core tree through a driver at
+the tap, the long wire, the gate beside the macro and the buffer that drives
+the macro's pin, which stays about 50 ps ahead of the core registers' mean at
+SS as before. The gate stands beside the macro so that its enable, ``ce`` or
+a register a few gates from the scanner's and write registers, has a short
+wire. Its clock pin is then about 145 ps ahead of the registers at SS, and
+with the gate's 80 ps of setup the enable has about 690 ps from its launching
+register. Release 1.2's layout leaves it 108 ps or more (record R07). The hold stage fails a layout on which any macro's clock pin is
+less than 30 ps ahead of the core registers' mean at SS, since the macros'
+55 ps of input hold rests on that lead.
+
+Hold is repaired to 8 ps of slack on the flow's extraction, on top of the
+8 ps of hold uncertainty in the constraints. Releases 1.0 and 1.1 aimed at
+11 ps. R07 gives the slack that sign-off reads against the flow's.
+
+Candidates that we leave:
+
+* A Vt swap by slack. Leakage is 0.89 mW in all, so it could save a few
+  tenths of a mW and costs a timing run at every corner.
+* Clock gating of more register groups. The lanes' 1,648 ungated registers
+  take 2.94 mW and load every block, so a gate would seldom close.
+* Smaller leaf buffers and a shorter core tree. The tree takes 3.8 mW. With
+  the SRAM gates the target is met without it, and each tree change moves
+  every hold and port figure.
+
 Lanes
 =====
 
@@ -858,7 +930,9 @@ Scan and clock gating
 
 Every flop is a mux-D scan flop without a reset pin. The chains are stitched by
 location after the first global placement, each inside one clock domain, of
-at most 1,000 flops, and none ends on a synchronizer's first stage.
+at most 1,000 flops, and none ends on a synchronizer's first stage. From
+release 1.2 they are stitched again once the clock tree is built, leaf net by
+leaf net, under the same rules.
 ``scan_in`` and ``scan_out`` are 20 bits wide, and ``scan_out`` is tied to 0 in
 the RTL until the chains are stitched. The 20 chains are two per lane, one for
 ``cfg_clk`` and eleven for ``core_clk``. The netlist has 12,878 registers at
@@ -866,8 +940,9 @@ EB_DEPTH 10 (record R01).
 
 One wrapper, ``clock_gate``, over the kit's ICGx1 gates the wide registers
 that load once per packet or block: framer assembly, the store's write
-registers, FIFO entries and elastic buffer entries. Its test enable is
-``scan_en``, which drives nothing else in the RTL.
+registers, FIFO entries and elastic buffer entries. From release 1.2 it also
+gates each SRAM macro's clock inside the macro's wrapper (Power recovery).
+Its test enable is ``scan_en``, which drives nothing else in the RTL.
 
 Verification plan
 =================

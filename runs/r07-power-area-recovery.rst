@@ -350,3 +350,127 @@ Attempt 3: the gate beside the macro
     gate-level runs passing on both netlists. Its figures are release 1.2's
     rows of ``runs/signoff.csv``.
 
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.1 from the baseline run and R06, release 1.2 from the sign-off run
+of attempt 3 and the own reports on its layout (``make lp-own-reports``,
+``make lp-instance-report``). Power is the workload run at TT, in mW.
+
+===============================  ============  ============
+Figure                           Release 1.1   Release 1.2
+===============================  ============  ============
+power, total                     61.70         50.62
+internal                         31.46         20.47
+switching                        10.36         10.25
+leakage                          0.89          0.90
+clock (tree and gates)           3.84          3.80
+sequential                       11.00         11.03
+combinational                    9.05          8.77
+macro (19.00 of it allowance)    37.82         27.01
+standard cells only              23.88         23.61
+cell area, um2                   9,531.8       8,821.2
+placed cells (sign-off)          59,692        50,998
+synthesized cells in layout      40,805        42,053
+clock tree buffers               675           729
+hold buffers                     10,288        1,640
+repair buffers, resized logic    7,924         6,576
+setup, worst at SS (ps)          +84.2         +62.1
+hold, worst at FF (ps)           +9.3          +6.8
+core_clk insertion at SS (ps)    334.7         343.3
+core_clk skew at SS (ps)         35.4          34.8
+static IR drop                   1.47 %        1.47 %
+wire length, um                  564,040       556,716
+SLVT share of logic              7.3 %         12.2 %
+===============================  ============  ============
+
+Power by kind (``make lp-power-report`` on the sign-off run's per-instance
+file):
+
+===========================  =======  ========  ========
+Kind                         Count    Total mW  Area um2
+===========================  =======  ========  ========
+clock tree buffers               729     3.757     191.6
+clock gates                       61     0.043      16.0
+registers, gated               7,824     2.666   2,855.2
+registers, ungated             5,060     8.366   1,858.9
+hold buffers                   1,640     0.252     131.5
+repair, rebuffer               4,811     2.283     406.2
+repair, remap                    494     0.105      51.7
+repair, load_slew                298     0.317      29.1
+repair, resized logic          8,792     2.666   1,041.0
+port buffers                     973     0.401      76.7
+macros (Liberty)                   6     8.011  12,576.5
+logic                         20,316     2.750   2,163.3
+===========================  =======  ========  ========
+
+* The SRAM gates took the macros' Liberty power from 18.82 to 8.01 mW, 0.5 mW
+  more than estimated. The six gates and registers cost 0.05 mW.
+* The standard cells gained little power (23.88 to 23.61 mW). The hold
+  buffers gave back 0.46 mW, but resized logic rose by 0.39 mW and 1,793
+  cells, from the heavier setup repair that release 1.2's tree stage did (R07,
+  attempt 2), and the six new registers sit on ungated clocks.
+* The cell area fell by 710.6 um2, mostly 703.5 um2 of hold buffers and
+  141.6 um2 of remap cells, while resized logic grew by 195.9 um2 and the
+  clock tree by 8.8 um2.
+
+Where the margins went
+----------------------
+
+* Setup, +84.2 to +62.1 ps. The worst core_clk path is still the enable of
+  the store's write gate 1, from ``u_framer1.in_word`` (13 levels). Its data
+  arrives as before (925.2 against 923.0 ps in the flow's timing at SS), but
+  the gate's clock now comes 17 ps earlier (118.5 against 135.7 ps) and the
+  launching flop's 13 ps later (322.3 against 309.3 ps), and the gate's setup
+  grew by 6.5 ps. The gate and the launching flop sit on different branches
+  of a tree that was built anew for the new placement.
+* Hold, +9.3 to +6.8 ps. The hold stage aims at 8 ps in place of 11 ps, and
+  sign-off read 1.2 ps less than the flow on the worst endpoint (attempt 2:
+  2.1 ps less). The per-endpoint gap was not measured.
+* Insertion, 334.7 to 343.3 ps against 350. The core tree is built by the
+  same script from a new placement, and its latest registers came 8.6 ps
+  later. The tree was not changed in this release (plan, Power recovery,
+  candidates left).
+
+Findings on release 1.1
+-----------------------
+
+The reading of release 1.1 (commit 04eb663) found four items, each settled
+in the named file.
+
+1. The integration notes' open items spoke of one SDC and of timing models
+   for mode func only, against the views delivered per mode and corner. They
+   now follow the views (rob_rx integration notes, Open items).
+2. The shift-mode path from ``u_cfg_rst.stage[2]`` to ``s_axi_rvalid`` lost
+   112 ps in the ECO because the patch hung three new gates on the
+   synchronizer flop's own output net, which grew from 0.86 to 81.85 um and
+   14.8 fF. The x1 flop then drove it with a 190 ps slew, and the flop and
+   the inverter after it took 107 of the 120 ps. The integration notes now
+   state that the five AXI handshake outputs are combinational from the
+   register reset (AXI handshake outputs). Release 1.2 is synthesized anew,
+   and the net has two loads again.
+3. The two core-reset trials of the restart run that straddled after a trial
+   that deskewed at once come from the sweep, not the block: the end of a
+   restart moves by about 2.5 ns with the lanes' clock phase while the sweep
+   steps by 0.62 ns, and each such trial did what the plan says (R06, Later
+   analysis).
+4. R06 now says that none of its change targets was set before the change
+   was laid in, and that the nets target (98) was chosen with the partial
+   run's 83 known. Release 1.2's targets are the specification's, and the
+   estimates of the recovery plan were written before attempts 2 and 3.
+
+What was not run
+----------------
+
+* The cause split of the hold buffers rests on placement estimates at the
+  tree stage of release 1.0, and the global route round has no cause.
+* The gap between the flow's hold slack and sign-off's was read on the worst
+  endpoint only.
+* Attempt 1's scripts were not committed, and its layout had no whole
+  sign-off run.
+* The SRAM gate proof compares bit 0 of the read data, with an argument that
+  every bit is the same slice of the model, and assumes that a macro starts
+  without a finished read unless one is pending.
+* Power and IR drop rest on the SRAMs' typical Liberty views and a fixed
+  allowance, so they are estimates.

@@ -22,4 +22,8 @@ r05 hand-off run (RTL and netlists)     a77e29b  bench         n/a      n/a    n
 r06 functional ECO, layout only         0e422d3  layout only   +68.2    0      +11.0  0         0      n/a
 r06 restart run, release 1.0 RTL        5626229  bench         n/a      n/a    n/a    n/a       n/a    n/a
 r06 make signoff, clean checkout        b5b7966  sign-off      +84.2    0      +9.3   0         0      9,532
+r07 baseline power, release 1.1         04eb663  power only    n/a      n/a    n/a    n/a       n/a    9,532
+r07 attempt 1, gates at the tap         none     layout only   +42.4    0      +11.0  0         0      8,877
+r07 attempt 2, hold after routing       fa42c71  sign-off      +80.8    0      +5.9   0         0      8,933
+r07 attempt 3, gates beside the macros  e7b8ce6  sign-off      +62.1    0      +6.8   0         0      8,821
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========

@@ -34,9 +34,10 @@ except = [
 reason = "the patch removes the gates of the old cones of u_regs.overflow_last, u_regs.overflow_flags and u_deskew*.lone_marker, and one hold buffer in front of a rewired D pin, since they drive nothing once the new cones are in; no flop is added"
 
 # CHANGE TARGETS
-# From the patch's summary (build/eco/patch/summary.json): 23 cells added, 13 removed,
-# 78 nets touched. Nets allow a quarter more for neighbouring wires that the
-# router moves aside; no cell of the start may move or change size.
+# The cell targets are the patch's summary (build/eco/patch/summary.json): 23 cells
+# added, 13 removed, and no cell of the start moved or resized. The patch touches
+# 78 nets. The nets target was set after a partial run had counted 83 rerouted
+# nets (record R06), so it records that run rather than bounding it beforehand.
 [[goal]]
 figure = "cells_added"
 max = 23

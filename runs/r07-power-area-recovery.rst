@@ -351,6 +351,24 @@ Attempt 3: the gate beside the macro
     rows of ``runs/signoff.csv``.
 
 
+Sign-off from a clean checkout
+------------------------------
+
+``make -j4 signoff`` ran in a clean checkout of commit fbb0bbf, beside the
+lock, with an empty build folder. It exited 0 after 6,180 s and ended::
+
+   SIGNOFF PASS rob_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_rx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_rx_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's figures equal those of attempt 3, its final DEF is byte for
+byte that of the working build, and the record check compared them with
+``runs/signoff.csv``. The own checks on release 1.2's layout passed in the
+same run: the layout check (19 of 19), the scan shift (20 chains, 12,884
+flops), the reset X-check on the RTL and the synthesized netlist, the own
+reports and ``make views`` with every read-back. A CI run (``.ci/run`` with
+an empty HOME) of the same commit passed in 26.4 minutes beside it.
+
 Release 1.2 against release 1.1
 -------------------------------
 

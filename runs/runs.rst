@@ -26,4 +26,5 @@ r07 baseline power, release 1.1         04eb663  power only    n/a      n/a    n
 r07 attempt 1, gates at the tap         none     layout only   +42.4    0      +11.0  0         0      8,877
 r07 attempt 2, hold after routing       fa42c71  sign-off      +80.8    0      +5.9   0         0      8,933
 r07 attempt 3, gates beside the macros  e7b8ce6  sign-off      +62.1    0      +6.8   0         0      8,821
+r07 make signoff, clean checkout        fbb0bbf  sign-off      +62.1    0      +6.8   0         0      8,821
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========

@@ -7,6 +7,7 @@ include flow/views.mk
 -include model/model.mk
 include eco/eco.mk
 include lp/lp.mk
+include g58/g58.mk
 include tests/formal/formal.mk
 
 SIGNOFF ?= signoff

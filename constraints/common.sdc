@@ -2,15 +2,28 @@
 # Times are in ps and loads in fF, the units of the kit's Liberty.
 
 # CLOCKS
+# A mode file may also set sdc_grade to choose a speed grade; without it the periods are those of
+# the 53.125 Gb/s lane rate. The 58 Gb/s grade scales every functional period by 53.125 / 58 and
+# keeps the port budgets below in ps.
+if {![info exists sdc_grade]} {
+  set sdc_grade 53g
+}
 if {$sdc_mode eq "shift"} {
   set core_period 5000.0
   set cfg_period  5000.0
   set rx_period   5000.0
-} else {
+} elseif {$sdc_grade eq "58g"} {
+  set core_period 862.069
+  set cfg_period  1724.138
+  # Lane clocks are timed at +200 ppm, rounded down.
+  set rx_period   1103.227
+} elseif {$sdc_grade eq "53g"} {
   set core_period 941.176
   set cfg_period  1882.352
   # Lane clocks are timed at +200 ppm, the fastest that the lanes can run.
   set rx_period   1204.465
+} else {
+  error "common.sdc: unknown sdc_grade '$sdc_grade'"
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -112,6 +125,15 @@ if {$sdc_mode ne "func"} {
   set enable_clock [at_mean_arrival core_clk]
   set_input_delay {*}$enable_clock -max $scan_outside [get_ports scan_en]
   set_input_delay {*}$enable_clock -min 0 [get_ports scan_en]
+  if {$sdc_mode eq "flow" && $sdc_grade eq "58g"} {
+    # The grade's flow times scan_en as the shift mode does. It changes only in shift, within its
+    # 1.5 ns budget, and the 12,884 scan enable pins sample it at the 5 ns shift period; in func it is
+    # held at 0. Timed at the functional period it would be the flow's worst path (record R08),
+    # and repair would buffer and size it for a bound that sign-off never applies. Hold stays as
+    # before, so that repair still sees the shift paths' hold.
+    set_input_delay {*}$enable_clock -max 1500 [get_ports scan_en]
+    set_max_delay 5000 -from [get_ports scan_en]
+  }
 }
 
 # IDLE PORTS

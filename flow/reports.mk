@@ -11,6 +11,8 @@ REPORT_PARASITICS ?= extract
 REPORT_THREADS    ?= 1
 REPORT_CORNERS    := SS TT FF
 REPORT_MODES      := func shift
+REPORT_SDC_func   ?= constraints/func.sdc
+REPORT_SDC_shift  ?= constraints/shift.sdc
 
 # The stage's checkpoint is the prerequisite and its DEF is what is read.
 REPORT_LAYOUT    ?= $(PNR_DIR)/$(REPORT_STAGE).odb
@@ -62,10 +64,10 @@ $(REPORT_DATA)/$(TOP).spef: $(REPORT_LAYOUT) flow/reports/extract.tcl
 # One session for each mode and corner. make -j runs them side by side.
 define report_session
 $(REPORT_DATA)/$(1)_$(2).txt: $(REPORT_LAYOUT) $(call report_spef,$(2)) $(REPORT_DATA)/settings \
-  constraints/$(1).sdc constraints/common.sdc flow/reports/timing.tcl
+  $(REPORT_SDC_$(1)) constraints/common.sdc flow/reports/timing.tcl
 	@mkdir -p $$(@D)
 	$(REPORT_ENV) REPORT_DEF=$(REPORT_DEF) REPORT_CORNER=$(2) REPORT_MODE=$(1) \
-	  REPORT_SDC=constraints/$(1).sdc REPORT_PARASITICS=$(or $(call report_spef,$(2)),estimate) REPORT_OUT=$$@ \
+	  REPORT_SDC=$(REPORT_SDC_$(1)) REPORT_PARASITICS=$(or $(call report_spef,$(2)),estimate) REPORT_OUT=$$@ \
 	  $(PNR) -no_splash -exit flow/reports/timing.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -20 $$(basename $$@).log; exit 1; }
 endef

@@ -12,6 +12,10 @@ VIEW_SIGNOFF_SDC := /opt/signoff/sdc.tcl
 TCLSH           ?= tclsh
 STA             ?= sta
 
+# The source constraints of each mode. A speed grade names its own.
+VIEW_SDC_func  ?= constraints/func.sdc
+VIEW_SDC_shift ?= constraints/shift.sdc
+
 VIEW_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(VIEW_THREADS) \
   VIEW_DIR=$(VIEW_DIR)
 READ_BACK = $(VIEW_DIR)/read_back
@@ -44,9 +48,9 @@ $(VIEW_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb flow/views.tcl flow/corners.tcl
 
 # PARASITICS AND CLOCK ARRIVALS
 $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/arrivals_%.txt: $(PNR_DIR)/final.odb flow/views.tcl flow/corners.tcl \
-  constraints/func.sdc constraints/common.sdc
+  $(VIEW_SDC_func) constraints/common.sdc
 	@mkdir -p $(@D)
-	$(VIEW_ENV) VIEW_STEP=parasitics PNR_CORNERS=$* VIEW_SDC=constraints/func.sdc $(PNR) -no_splash -exit \
+	$(VIEW_ENV) VIEW_STEP=parasitics PNR_CORNERS=$* VIEW_SDC=$(VIEW_SDC_func) $(PNR) -no_splash -exit \
 	  flow/views.tcl > $(VIEW_DIR)/parasitics_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/parasitics_$*.log; exit 1; }
 
 # CONSTRAINTS
@@ -56,8 +60,8 @@ $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/arrivals_%.txt: $(PNR_DIR)/final.odb flow/
 # its command.
 define view_constraints
 $(VIEW_DIR)/$(TOP)_$(1)_$(2).sdc $(VIEW_DIR)/$(TOP)_$(1)_$(2)_model.sdc &: $(VIEW_DIR)/arrivals_$(2).txt \
-  flow/flatten_sdc.tcl constraints/$(1).sdc constraints/common.sdc
-	VIEW_SDC=constraints/$(1).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LAYOUT=$(PNR_DIR)/final.def \
+  flow/flatten_sdc.tcl $(VIEW_SDC_$(1)) constraints/common.sdc
+	VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LAYOUT=$(PNR_DIR)/final.def \
 	  VIEW_ARRIVALS=$(VIEW_DIR)/arrivals_$(2).txt VIEW_SIGNOFF_SDC=$(VIEW_SIGNOFF_SDC) \
 	  VIEW_OUT=$(VIEW_DIR)/$(TOP)_$(1)_$(2).sdc VIEW_MODEL_OUT=$(VIEW_DIR)/$(TOP)_$(1)_$(2)_model.sdc \
 	  $(TCLSH) flow/flatten_sdc.tcl > $(VIEW_DIR)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_DIR)/sdc_$(1)_$(2).log; exit 1; }
@@ -77,12 +81,12 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # GRAY BUSES
 # The report's own timing sessions read the delivered SPEF of their corner.
 define view_gray_session
-$(VIEW_GRAY)/func_$(1).txt: $(PNR_DIR)/final.odb $(VIEW_DIR)/$(TOP)_$(2).spef constraints/func.sdc \
+$(VIEW_GRAY)/func_$(1).txt: $(PNR_DIR)/final.odb $(VIEW_DIR)/$(TOP)_$(2).spef $(VIEW_SDC_func) \
   constraints/common.sdc flow/reports/timing.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_THREADS=$(VIEW_THREADS) REPORT_DEF=$(PNR_DIR)/final.def \
-	  REPORT_CORNER=$(1) REPORT_MODE=func REPORT_SDC=constraints/func.sdc \
+	  REPORT_CORNER=$(1) REPORT_MODE=func REPORT_SDC=$(VIEW_SDC_func) \
 	  REPORT_PARASITICS=$(VIEW_DIR)/$(TOP)_$(2).spef REPORT_OUT=$$@ \
 	  $(PNR) -no_splash -exit flow/reports/timing.tcl > $(VIEW_GRAY)/func_$(1).log 2>&1 \
 	  || { tail -20 $(VIEW_GRAY)/func_$(1).log; exit 1; }
@@ -153,7 +157,7 @@ $(READ_BACK)/$(1).txt: $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_$(4).spef $(2) co
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call view_timing_session,delivered_$(mode)_$(corner),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc,$(mode),$(corner))) \
-  $(eval $(call view_timing_session,source_$(mode)_$(corner),constraints/$(mode).sdc,$(mode),$(corner)))))
+  $(eval $(call view_timing_session,source_$(mode)_$(corner),$(VIEW_SDC_$(mode)),$(mode),$(corner)))))
 
 VIEW_DELIVERED = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(READ_BACK)/delivered_$(mode)_$(corner).txt))
 VIEW_SOURCE = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(READ_BACK)/source_$(mode)_$(corner).txt))

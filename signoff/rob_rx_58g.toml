@@ -1,0 +1,97 @@
+include = "signoff/rob_rx_58g.limits.toml"
+design = "g58/design.json"
+patience = 3
+
+# The layout's folders. The grade's record reads release 1.2's routed layout at the grade's clocks
+# with -D syn=build/lp/syn -D pnr=build/lp/pnr.
+[vars]
+syn = "build/g58/syn"
+pnr = "build/g58/pnr"
+
+# cfg_clk is core_clk divided by two at the chip's clock generator and phase aligned at the pins.
+related_clocks = [["cfg_clk", "core_clk"]]
+
+[files]
+synth = "$syn/rob_rx.v"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
+
+# FROZEN OUTLINE
+# The grade is laid out anew on release 1.2's outline, pins and macro places.
+# The macros' places are held by the own layout check.
+[frozen]
+start = "build/lp/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "placement, the clock tree and routing are the grade's own; only the block's boundary stays"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func_58g.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[5]", "s_axi_wdata[6]"]
+reason = "bits 6:5 are reserved in every writable register (rob_rx interface notes, Registers)"
+
+# CLOCK DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n*"]
+to = ["u_rx_rst*.stage"]
+reason = "lane resets are asynchronous at the pins and enter three-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst.stage"]
+reason = "the core reset is asynchronous at the pin and enters a three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst.stage"]
+reason = "the register reset is asynchronous at the pin and enters a three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb*.write_gray", "u_eb*.write_locked", "u_eb*.write_flag", "u_eb*.write_ack", "u_eb*.read_request", "u_eb*.read_hold", "u_lane*.locked"]
+reason = "Gray write pointer, lane lock and the buffer's reset handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb*.g_entry[*].stored"]
+reason = "buffer entries are written on the lane clock and read only after the synchronized Gray write pointer shows them written"
+
+# EXTRA BENCHES
+# The crc drop counter saturates only after 65,535 bad packets, about 15 s of
+# simulation, which is too long for the bench list that gatesim repeats.
+[[extra_bench]]
+top = "rob_rx_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "build/g58/src/tb/rob_rx_tb.sv"]
+plusargs = ["+test=saturation"]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -39,6 +40,8 @@ LANE_PORTS = re.compile(r"^(rx_data(\d)\[(\d+)\]|rx_clk(\d)|rx_rst_n(\d))$")
 MACRO_NAME = re.compile(r"\.(g[01])_(line_lo|line_hi|header)\.u_ram$")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
+TIE = re.compile(r"^TIE(HI|LO)")
+MACRO_HALO = 2.0               # the floorplan's halo on every side of a macro
 
 
 class CheckError(Exception):
@@ -472,9 +475,9 @@ class Netlist:
         return found
 
 
-def check_scan(report, design, cells, plan):
+def check_scan(report, design, cells, plan, spares=frozenset()):
     netlist = Netlist(design, cells)
-    flops = [name for name, master in netlist.masters.items() if FLOP.match(master)]
+    flops = [name for name, master in netlist.masters.items() if FLOP.match(master) and name not in spares]
     plain = [name for name in flops if not netlist.masters[name].startswith("SDFH")]
     report.check("scan flops", not plain and flops,
                  f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
@@ -543,6 +546,121 @@ def check_scan(report, design, cells, plan):
     report.check("scan chains", not problems, detail)
 
 
+# SPARE CELLS
+# A spare cell is named PREFIX gNN_KIND_INDEX and belongs to group NN. Its
+# inputs are tied to a tie cell of its own group and its outputs drive
+# nothing, so a metal fix can take it up later.
+def read_spare_kinds(text):
+    kinds = {}
+    for item in text.split(","):
+        match = re.fullmatch(r"\s*(\S+?):(\d+)\s*", item)
+        if not match or match.group(1) in kinds:
+            raise CheckError(f"spare kinds: cannot read '{item}', expected MASTER:COUNT once for each master")
+        kinds[match.group(1)] = int(match.group(2))
+    return kinds
+
+
+def spare_groups(design, prefix):
+    pattern = re.compile(rf"^{re.escape(prefix)}g(\d+)_")
+    groups = defaultdict(list)
+    strays = []
+    for name in design["components"]:
+        if not name.startswith(prefix):
+            continue
+        match = pattern.match(name)
+        if match:
+            groups[match.group(1)].append(name)
+        else:
+            strays.append(name)
+    return groups, strays
+
+
+def check_spares(report, design, cells, prefix, kinds, group_count, reach):
+    groups, strays = spare_groups(design, prefix)
+    spares = {name: group for group, names in groups.items() for name in names}
+    masters = {name: design["components"][name]["master"] for name in spares}
+    size = sum(kinds.values())
+
+    # Count and kinds
+    problems = []
+    if strays:
+        problems.append(f"{len(strays)} cells named {prefix} outside a group, the first {strays[0]}")
+    if len(groups) != group_count:
+        problems.append(f"{len(groups)} groups, not {group_count}")
+    for group, names in sorted(groups.items()):
+        found = defaultdict(int)
+        for name in names:
+            found[masters[name]] += 1
+        if dict(found) != kinds:
+            wrong = sorted(f"{master} {found.get(master, 0)} of {kinds.get(master, 0)}"
+                           for master in set(found) | set(kinds) if found.get(master, 0) != kinds.get(master, 0))
+            problems.append(f"group {group}: {', '.join(wrong[:3])}")
+    area = sum(cells[master]["width"] * cells[master]["height"] for master in masters.values())
+    report.check("spare cells", not problems,
+                 f"{len(groups)} groups of {size} cells, {len(spares)} spares of {len(kinds)} kinds, {area:.1f} um2"
+                 if not problems else "; ".join(problems[:4]))
+
+    # Inputs on the group's tie, outputs open
+    netlist = Netlist(design, cells)
+    untied, loaded = [], []
+    for name, group in sorted(spares.items()):
+        master = masters[name]
+        for pin, direction in cells[master]["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = netlist.pin_net.get((name, pin))
+            if direction == "INPUT":
+                driver = netlist.driver.get(net) if net else None
+                if (driver is None or driver[0] not in spares or spares[driver[0]] != group
+                        or not TIE.match(masters[driver[0]])):
+                    untied.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and net is not None:
+                loads = netlist.loads.get(net, [])
+                if TIE.match(master):
+                    loads = [(inst, load_pin) for inst, load_pin in loads
+                             if inst not in spares or spares[inst] != group]
+                if loads:
+                    loaded.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
+    report.check("spare inputs tied", not untied,
+                 f"{len(untied)} inputs not on a tie cell of their group {untied[:3]}")
+    report.check("spare outputs open", not loaded, f"{len(loaded)} outputs with a load {loaded[:3]}")
+
+    # Clear of the macros and their halos
+    halos = []
+    for name, component in design["components"].items():
+        if cells[component["master"]]["class"] == "BLOCK" and component["place"] is not None:
+            x0, y0, x1, y1 = box_of(component, cells)
+            halos.append((x0 - MACRO_HALO, y0 - MACRO_HALO, x1 + MACRO_HALO, y1 + MACRO_HALO))
+    inside = [name for name in sorted(spares) if design["components"][name]["place"] is not None
+              and any(overlap(box_of(design["components"][name], cells), halo) for halo in halos)]
+    report.check("spare keep-out", not inside,
+                 f"{len(inside)} spares on a macro or in its {MACRO_HALO:g} um halo {inside[:3]}")
+
+    # Distance from every standard cell to the nearest group
+    centres = {}
+    for group, names in groups.items():
+        boxes = [box_of(design["components"][name], cells) for name in names
+                 if design["components"][name]["place"] is not None]
+        if boxes:
+            centres[group] = (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                              sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
+    farthest, farthest_cell, counted = 0.0, None, 0
+    for name, component in design["components"].items():
+        kind = cells[component["master"]]["class"]
+        if name in spares or component["place"] is None or kind not in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):
+            continue
+        counted += 1
+        box = box_of(component, cells)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centres.values()), default=math.inf)
+        if nearest > farthest:
+            farthest, farthest_cell = nearest, name
+    report.check("spare distance", counted > 0 and farthest <= reach,
+                 f"largest distance {farthest:.1f} um from {farthest_cell} to a group centre, at most {reach:g} um "
+                 f"over {counted} standard cells")
+    return set(spares)
+
+
 # ROUTING LAYERS
 def check_layers(report, design, flow_file):
     with open(flow_file) as handle:
@@ -576,7 +694,17 @@ def main():
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder with lef/")
     parser.add_argument("--sdc", required=True, help="SDC that names each chain's clock")
     parser.add_argument("--flow", required=True, help="flow script that sets the routing layers")
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare cells, which are checked apart")
+    parser.add_argument("--spare-distance", type=float, metavar="UM",
+                        help="largest distance from a standard cell to the nearest spare group")
+    parser.add_argument("--spare-kinds", metavar="MASTER:COUNT,...", help="content of every spare group")
+    parser.add_argument("--spare-groups", type=int, metavar="N", help="number of spare groups")
     args = parser.parse_args()
+    spare_options = (args.spare_distance, args.spare_kinds, args.spare_groups)
+    if args.spares is None and any(option is not None for option in spare_options):
+        parser.error("the spare options need --spares")
+    if args.spares is not None and any(option is None for option in spare_options):
+        parser.error("--spares needs --spare-distance, --spare-kinds and --spare-groups")
 
     report = Report()
     try:
@@ -593,7 +721,11 @@ def main():
         if channel is None:
             raise CheckError("the macros are not at their frozen places, so the pins are not checked")
         check_pins(report, placed, shape, channel)
-        check_scan(report, placed, cells, read_scan_plan(args.sdc))
+        spares = frozenset()
+        if args.spares is not None:
+            spares = check_spares(report, placed, cells, args.spares, read_spare_kinds(args.spare_kinds),
+                                  args.spare_groups, args.spare_distance)
+        check_scan(report, placed, cells, read_scan_plan(args.sdc), spares)
         check_layers(report, placed, args.flow)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         report.check("layout check ran", False, f"{type(error).__name__}: {error}")

@@ -57,19 +57,23 @@ def main():
     parser.add_argument("--synth", required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare cells, counted as a kind of their own")
     args = parser.parse_args()
 
     components = read_def(args.layout)
     synthesized = read_netlist(args.synth)
 
     # KINDS
-    counts = {kind: 0 for kind in ORDER}
+    # A spare cell counts as a spare whatever its master, the group's tie cell too.
+    order = ORDER if args.spares is None else ORDER[:-3] + ["spare cells"] + ORDER[-3:]
+    counts = {kind: 0 for kind in order}
     for name, master in components:
         kind = None
+        if args.spares is not None and name.startswith(args.spares):
+            kind = "spare cells"
         for label, pattern in MASTER_KINDS:
-            if pattern.match(master):
+            if kind is None and pattern.match(master):
                 kind = label
-                break
         if kind is None and name in synthesized:
             kind = "synthesized logic"
         if kind is None:
@@ -89,7 +93,7 @@ def main():
         out.write(f"{args.title}\n")
         out.write(f"layout {args.layout}\n")
         out.write(f"synthesized netlist {args.synth}: {len(synthesized)} instances\n")
-        for kind in ORDER:
+        for kind in order:
             out.write(f"{kind:34s} {counts[kind]:7d}\n")
         out.write(f"{'standard cells without fill':34s} {placed:7d}\n")
         out.write(f"{'all instances':34s} {total:7d}\n")

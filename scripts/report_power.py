@@ -19,6 +19,7 @@ KINDS = [
     "repair, split",
     "repair, resized logic",
     "port buffers",
+    "spare cells",
     "macros",
     "logic",
     "fill and taps",
@@ -287,7 +288,9 @@ def synthesized_cells(path):
 
 
 # CLASSIFICATION
-def classify(name, cell, master, synthesized):
+def classify(name, cell, master, synthesized, spares=None):
+    if spares is not None and name.startswith(spares):
+        return "spare cells"
     if is_fill(master):
         return "fill and taps"
     if master["class"].startswith("BLOCK"):
@@ -360,6 +363,7 @@ def main():
     parser.add_argument("--synthesized", help="synthesized netlist, to tell resized logic")
     parser.add_argument("--limits", help="limits file whose [power] macro_mw adds the SRAM allowance")
     parser.add_argument("--out", help="write the tables here as well")
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare cells, a kind of their own")
     arguments = parser.parse_args()
 
     try:
@@ -382,7 +386,7 @@ def main():
         for name, (cell, internal, switching, leakage) in power.items():
             if instances[name][0] != cell:
                 raise InputError(f"instance {name} is {cell} in the power file and {instances[name][0]} in the netlist")
-            kind = classify(name, cell, masters[cell], synthesized)
+            kind = classify(name, cell, masters[cell], synthesized, arguments.spares)
             if kind is None:
                 unknown.append(f"{name} ({cell})")
                 continue

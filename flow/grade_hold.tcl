@@ -26,12 +26,14 @@ report_paths $results/eco_paths_routed.rpt
 # cover every miss. repair_timing -hold is not used on the routed database,
 # because it resized cells on routed nets far beyond the failing endpoints.
 #
-# The margin is 8 ps of slack on top of the constraints' own 8 ps of hold
-# uncertainty. Releases 1.0 and 1.1 aimed at 11 ps in this stage after two
-# rounds of repair at 10 ps before routing.
+# The margin is 10 ps of slack on top of the constraints' own 8 ps of hold
+# uncertainty: 8 ps aimed at sign-off, and 2 ps for sign-off reading an
+# endpoint worse than this stage does. Over release 1.2's 10,205 endpoints
+# under 20 ps that gap had a 99th percentile of 1.55 ps and a maximum of
+# 3.66 ps (record R08). Release 1.2 aimed at 8 ps here.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
-set hold_margin 8.0
+set hold_margin 10.0
 set setup_reserve 40.0 ;# a buffer and its wire at the slow corner, with room
 set out [open $report a]
 puts $out "== hold buffers (margin $hold_margin ps)"

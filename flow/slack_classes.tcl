@@ -43,7 +43,7 @@ proc write_slack_classes {output title {scenes {}}} {
   foreach {check delay} {setup max hold min} {
     set scene_args {}
     if {[llength $scenes]} {
-      set scene_args [list -scene [lindex $scenes [expr {$check eq "setup" ? 0 : 1}]]]
+      set scene_args [list -scenes [lindex $scenes [expr {$check eq "setup" ? 0 : 1}]]]
     }
     set worst [dict create]
     set count [dict create]

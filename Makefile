@@ -8,6 +8,7 @@ include flow/views.mk
 include eco/eco.mk
 include lp/lp.mk
 include g58/g58.mk
+include flow/hold_gap.mk
 include tests/formal/formal.mk
 
 SIGNOFF ?= signoff
@@ -22,10 +23,11 @@ CI_DIR  := build/ci
 # the restart run on release 1.0's RTL, which must fail, and the mutants of the release 1.1 change,
 # the layout through placement, the equivalence of the placed netlist with the RTL, the early
 # sign-off on the placed DEF, the floorplan and scan targets, and the documents. The function
-# checks of release 1.2's patched copy and the proof of its SRAM clock gates run as well.
+# checks of release 1.2's patched copy and the proof of its SRAM clock gates run as well, and the
+# 58G grade's function checks on its patched copy and its early sign-off on its placed DEF.
 .PHONY: test function early equiv-place constraints-place doc-check
 test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants lp-function sram-gate-proof \
-  place constraints-place equiv-place early check-layout
+  place constraints-place equiv-place early check-layout g58-function g58-early
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -52,30 +54,41 @@ doc-check:
 
 # SIGN-OFF
 # Rebuilds release 1.0's layout to GDS and signs it off, then the functional
-# ECO of release 1.1 on it, and release 1.2's layout, each to GDS with its
-# views. The scan shift through the routed netlist, the four-state reset check
-# and the project's own reports run on the layouts of releases 1.1 and 1.2,
-# and the sign-off command on all three. Every step runs, and the target fails
-# if any did. SIGNOFF_FLAGS=--record writes the ECO's rows of runs/signoff.csv,
-# LP_SIGNOFF_FLAGS those of release 1.2 and BASE_SIGNOFF_FLAGS those of
-# release 1.0.
+# ECO of release 1.1 on it, release 1.2's layout and the 58G grade's, each to
+# GDS with its views. The scan shift through the routed netlist, the
+# four-state reset check and the project's own reports run on the layouts of
+# releases 1.1, 1.2 and 1.3, and the sign-off command on all four. The four
+# parts share no file once their layouts are built, so make -j runs them side
+# by side, each sign-off run on SIGNOFF_JOBS jobs. Every step runs, and the
+# target fails if any did. SIGNOFF_FLAGS=--record writes the ECO's rows of
+# runs/signoff.csv, LP_SIGNOFF_FLAGS those of release 1.2, G58_SIGNOFF_FLAGS
+# those of the grade and BASE_SIGNOFF_FLAGS those of release 1.0.
 SIGNOFF_FLAGS ?=
 BASE_SIGNOFF_FLAGS ?=
 LP_SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff base-signoff instance-report lp-signoff
-signoff: gds eco-gds lp-gds
+.PHONY: signoff base-release eco-release base-signoff instance-report lp-signoff
+signoff:
+	$(MAKE) -k base-release eco-release lp-signoff g58-signoff
+
+# Release 1.0 and its path excerpts.
+base-release: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 $(BASE_SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(BASE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) path-report || status=1; \
+	exit $$status
+
+# Release 1.1, with the own checks on its layout.
+eco-release: eco-gds
+	status=0; \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-scan-shift || status=1; \
 	$(MAKE) eco-reset-xcheck || status=1; \
 	$(MAKE) eco-own-reports || status=1; \
 	$(MAKE) instance-report || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-path-report || status=1; \
-	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 # Release 1.2 alone, with the own checks on its layout.
@@ -87,7 +100,7 @@ lp-signoff: lp-gds
 	$(MAKE) lp-reset-xcheck || status=1; \
 	$(MAKE) lp-own-reports || status=1; \
 	$(MAKE) lp-instance-report || status=1; \
-	$(SIGNOFF) run $(LP_CONFIG) -j 8 $(LP_SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) lp-power-report || status=1; \
 	$(MAKE) lp-path-report || status=1; \
 	exit $$status
@@ -98,7 +111,7 @@ base-signoff: gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) -k own-reports || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j 8 $(BASE_SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(BASE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) path-report || status=1; \
 	exit $$status
 

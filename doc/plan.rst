@@ -327,6 +327,135 @@ Candidates that we leave:
   the SRAM gates the target is met without it, and each tree change moves
   every hold and port figure.
 
+Speed grade 58G (release 1.3)
+-----------------------------
+
+A chip of the same family runs its lanes at 58.0 Gb/s and places the block on
+release 1.2's outline, pins and macro places. Every clock keeps its relation
+to the lane rate, so each period is 53.125/58 of release 1.2's. The port
+budgets are the chip's wires and the PHY's timing and stay as they are in ps.
+Scan shift stays at 200 MHz.
+
+==============  ===========  ===========  ==================================
+Clock           Nominal      SDC (func)   Source
+==============  ===========  ===========  ==================================
+``core_clk``    862.069 ps   862.069 ps   lane rate / 50
+``cfg_clk``     1724.138 ps  1724.138 ps  ``core_clk`` / 2, phase aligned
+``rx_clk0..3``  1103.448 ps  1103.227 ps  lane rate / 64, timed at +200 ppm
+==============  ===========  ===========  ==================================
+
+The mode file ``func_58g.sdc`` sets the grade and the shared constraints take
+its periods. The grade must draw at most 59.0 mW on the workload run, with the
+SRAM allowance scaled to 4.4 and 1.65 mW a macro, hold at most 9,500 um2 of
+standard cells with the spares, and keep release 1.2's 14 exceptions with at
+most 5,900 endpoints under them.
+
+Release 1.2's routed layout, timed by sign-off at the grade's clocks (record
+R08, Baseline), misses setup on three endpoints and nothing else:
+
+* ``core_clk``, -17.2 ps on two endpoints. The framers' accept logic reaches
+  the enable of the store's write gates through 13 levels, and the gate's
+  clock pin stands 204 ps ahead of the launching register, at the head of its
+  gated branch. It was already release 1.2's worst path (+62.1 ps).
+* ``rx_clk3``, -10.5 ps on one endpoint, the lane's block check (31 levels
+  from ``raw_block`` to ``group_errors``). Its layout was sized for 1204 ps.
+* The outputs meet with 0.0 ps to spare. The head select of the output stage
+  launches from ``read_slot``, which is clocked 55 ps after the core tree's
+  mean, and drives the east pins through a long wire.
+
+The flow's own timing of that layout reads the same classes 8 to 17 ps
+worse. In release 1.2's flow mode ``scan_en`` is timed at the functional
+period, and a tree stage of the grade in that mode starts at -151.0 ps on
+3,306 scan enable pins (record R08), a bound that sign-off never applies.
+Every other class has margin: the register ports 380 ps and more, the lane
+ports 450 ps and ``out_ready`` 46 ps.
+
+No class needs a new pipeline stage. We fix each at its cause:
+
+* Layout at the grade's clocks. Placement, the tree and repair aim at the
+  grade's periods, so the lane check and the accept path are sized for them.
+  The stages are release 1.2's with the changes below. Estimated gain: the
+  three failing endpoints, since each missed by less than its clock's
+  shortening (79 ps on ``core_clk``, 101 ps on the lanes).
+* ``scan_en`` timed as in shift. The grade's flow mode gives ``scan_en`` the
+  shift mode's 1.5 ns input delay and a 5 ns bound, since it changes only in
+  shift and its pins are sampled at the shift period. Hold is timed as
+  before, so repair still sees the shift paths' hold. Estimated gain: the tree
+  stage no longer repairs 3,306 endpoints for a bound that sign-off does not
+  apply, about 670 fewer instances after the tree and the lanes' margin
+  kept.
+* Hold buffers at the pin they drive. The hold stage placed a buffer at its
+  load's origin, which for a macro lies at the far corner of its pin edge, so
+  the buffer drove the edge's wire. On a first trial layout this cost an SRAM
+  write data path 36 ps of setup. Estimated gain: that loss, on every macro
+  input that takes a hold buffer.
+* Hold margin from the gap between the flow and sign-off. Over the 10,205
+  endpoints of release 1.2 under 20 ps in either view, sign-off read an
+  endpoint at most 3.66 ps worse than the hold stage, and the 99th
+  percentile of that gap is 1.55 ps (record R08). Release 1.2's stage aimed
+  at 8 ps and sign-off read 6.8 ps. The grade's hold stage aims at 10 ps, so
+  that sign-off should read 8 ps on all but about one endpoint in a hundred
+  and no endpoint under 6.3 ps. Estimated cost: about 270 more hold buffers
+  (20 um2), from a trial of the stage at both margins.
+
+Setup repair at the tree sizes cells on paths that meet as well as on those
+that fail. The router's option that limits it to failing paths left the tree
+stage at -62.0 ps on the outputs (record R08), so the grade keeps the full
+repair, and R08 shows its cells by stage beside release 1.2's.
+
+Candidates that we leave:
+
+* A pipeline stage in the accept path or a registered output stage. Either
+  adds a core cycle to the release latency, and the layout meets without it.
+* Useful skew on the store's write gates. A later clock at the gate would
+  delay every write register behind it.
+* The release scanner's one-cycle loop is not touched, since it must release
+  one packet in every core cycle.
+
+The grade's layout carries spare cells, so that a later fix can be made in
+the metal layers alone. We place about 1% of the synthesized cells as spares:
+release 1.2's netlist has 42,985 cells, so 23 groups of 19 cells (437 cells,
+53.3 um2), stated apart within the cell area target.
+
+==========================  =========  ========================================
+Cell                        Per group  Use
+==========================  =========  ========================================
+``TIELOx1`` (RVT)           1          ties every input of the group
+``INVx1``                   2          inversion, or a mux with ``AO22x1``
+``BUFx2``                   1          buffering and delay
+``NAND2x1``, ``NOR2x1``     1 each
+``AND2x2``, ``OR2x2``       1 each
+``AND3x1``, ``AO32x1``      1 each     the kinds that release 1.1's fix used most
+``AOI21x1``, ``OAI21x1``    1 each
+``AOI22x1``, ``OAI22x1``    1 each
+``AO22x1``                  1          a two-input mux with an inverter
+``XOR2x2``, ``XNOR2x2``     1 each
+``DFFHQNx1`` (LVT)          2          a register for a fix
+==========================  =========  ========================================
+
+The gates are RVT like the logic. The kit has no mux cell. The flops are
+``DFFHQNx1`` and not scan flops, because the scan stitch takes every scan flop
+into a chain, so a fix that uses one adds a register outside the chains, which
+must be settled with that fix.
+
+* Places. The core is cut into 6 by 6 tiles of about 37 um. Each tile whose
+  rows fill at least 10% of it gets a group at the centre of its row area,
+  and the 13 tiles under the notch or the macros get none. Every standard cell
+  must lie within 30 um of a group's centre, and on release 1.2's placement
+  the largest distance is 27.5 um.
+* Connections. Every input, the flops' D and clock included, is tied to the
+  group's ``TIELOx1``, and every output is left open. The tied clocks keep the
+  flops off every tree.
+* Holding. The gates and the tie nets are marked don't-touch, so that repair
+  neither sizes nor buffers them. The flops are left unmarked, since the tree
+  builder stops on a marked flop, and repair may not use their cell.
+* Placing. The spares are legalized with every other cell locked, and the
+  stage fails if another cell moves or a cell lies beyond 30 um of a group.
+* Names. Every spare's name starts with ``spare_``. The grade's layout, scan
+  and instance checks count the spares apart (count, kinds, tied inputs,
+  unloaded outputs, distance) and hold every other cell to the rules of the
+  earlier releases.
+
 Lanes
 =====
 

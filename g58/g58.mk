@@ -144,7 +144,7 @@ sha256sum $(G58_PNR_DIR)/final.odb | cut -d' ' -f1 > $(G58_DIR)/layout.sha; \
 cmp -s $(G58_DIR)/layout.sha $(1)/layout.sha || { rm -rf $(1); mkdir -p $(1); cp $(G58_DIR)/layout.sha $(1)/layout.sha; }
 endef
 
-.PHONY: g58-check-layout g58-scan-shift g58-reset-xcheck g58-own-reports g58-views g58-instance-report \
+.PHONY: g58-check-layout g58-check-spares g58-scan-shift g58-reset-xcheck g58-own-reports g58-views g58-instance-report \
   g58-power-report g58-picture g58-path-report g58-classes g58-baseline g58-signoff
 
 g58-scan-shift: $(G58_PNR_DIR)/final.odb
@@ -165,28 +165,54 @@ g58-views: $(G58_PNR_DIR)/final.gds
 
 views: g58-views
 
-g58-instance-report: $(G58_PNR_DIR)/final.odb
-	mkdir -p $(G58_REPORT_DIR)
-	$(PYTHON) scripts/report_instances.py --def $(G58_PNR_DIR)/final.def --synth $(G58_NETLIST) \
-	  --title "release 1.3" --out $(G58_REPORT_DIR)/instances.rpt
-
 # Power and area by kind from the last sign-off run's per-instance power file.
 G58_POWER_FILE := build/signoff/$(TOP)_58g/power/instances.tsv
-
-g58-power-report:
-	mkdir -p $(G58_REPORT_DIR)
-	$(PYTHON) scripts/report_power.py --power $(G58_POWER_FILE) --netlist $(G58_PNR_DIR)/final.v \
-	  --synthesized $(G58_NETLIST) --limits signoff/rob_rx_58g.limits.toml $(addprefix --lef ,$(LP_LEFS)) \
-	  --out $(G58_REPORT_DIR)/power.rpt
 
 g58-path-report:
 	mkdir -p $(G58_REPORT_DIR)
 	$(PYTHON) scripts/report_paths.py build/signoff/$(TOP)_58g/timing --out $(G58_REPORT_DIR)/paths.rst
 
+# SPARE CELLS
+# Every group holds the cells of flow/spares.tcl, typed in again here so that
+# the layout check holds the stage to them. The checks and reports count the
+# spares apart from the design.
+G58_SPARE_GROUPS   := 23
+G58_SPARE_DISTANCE := 30
+G58_SPARE_KINDS    := TIELOx1_ASAP7_75t_R:1,INVx1_ASAP7_75t_R:2,BUFx2_ASAP7_75t_R:1,NAND2x1_ASAP7_75t_R:1,$\
+  NOR2x1_ASAP7_75t_R:1,AND2x2_ASAP7_75t_R:1,AND3x1_ASAP7_75t_R:1,OR2x2_ASAP7_75t_R:1,AOI21x1_ASAP7_75t_R:1,$\
+  OAI21x1_ASAP7_75t_R:1,AOI22x1_ASAP7_75t_R:1,OAI22x1_ASAP7_75t_R:1,AO22x1_ASAP7_75t_R:1,AO32x1_ASAP7_75t_R:1,$\
+  XOR2x2_ASAP7_75t_R:1,XNOR2x2_ASAP7_75t_R:1,DFFHQNx1_ASAP7_75t_L:2
+G58_SPARE_OPTIONS  := --spares spare_ --spare-distance $(G58_SPARE_DISTANCE) --spare-kinds $(G58_SPARE_KINDS) \
+  --spare-groups $(G58_SPARE_GROUPS)
+G58_CHECK_LAYOUT    = $(PYTHON) scripts/check_layout.py --floorplan $(G58_PNR_DIR)/floorplan.def \
+  --platform $(PLATFORM_DIR) --sdc constraints/common.sdc --flow flow/common.tcl $(G58_SPARE_OPTIONS)
+
+.PHONY: g58-check-spares
+# The spares stage's own DEF, before the tree stage moves anything.
+g58-check-spares: $(G58_PNR_DIR)/spares.odb
+	$(G58_CHECK_LAYOUT) --placed $(G58_PNR_DIR)/spares.def
+
+g58-check-layout: $(G58_PNR_DIR)/final.odb
+	$(G58_CHECK_LAYOUT) --placed $(G58_PNR_DIR)/eco.def
+
+g58-instance-report: $(G58_PNR_DIR)/final.odb
+	mkdir -p $(G58_REPORT_DIR)
+	$(PYTHON) scripts/report_instances.py --def $(G58_PNR_DIR)/final.def --synth $(G58_NETLIST) \
+	  --title "release 1.3" --spares spare_ --out $(G58_REPORT_DIR)/instances.rpt
+
+g58-power-report:
+	mkdir -p $(G58_REPORT_DIR)
+	$(PYTHON) scripts/report_power.py --power $(G58_POWER_FILE) --netlist $(G58_PNR_DIR)/final.v \
+	  --synthesized $(G58_NETLIST) --limits signoff/rob_rx_58g.limits.toml $(addprefix --lef ,$(LP_LEFS)) \
+	  --spares spare_ --out $(G58_REPORT_DIR)/power.rpt
+
 # SLACK BY CLASS
 # Worst slack and failing endpoints by clock and port group, in both modes at
-# every corner, on the final DEF with sign-off's extracted parasitics of the
-# run in G58_TIMING_RUN.
+# every corner, on the final DEF with sign-off's extracted parasitics and
+# Liberty copies of the run in G58_TIMING_RUN. The sessions run in OpenROAD's
+# timer, which sign-off uses. The router's timer takes a port budget's
+# reference register at its late clock arrival for hold, and read release
+# 1.2's output ports 19 ps below sign-off.
 G58_TIMING_RUN ?= build/signoff/$(TOP)_58g
 G58_CLASS_DEF  ?= $(G58_PNR_DIR)/final.def
 G58_CLASS_DIR  ?= $(G58_REPORT_DIR)/classes
@@ -198,7 +224,8 @@ $(G58_CLASS_DIR)/$(1)_$(2).tsv: FORCE
 	@mkdir -p $$(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_THREADS=2 REPORT_DEF=$(G58_CLASS_DEF) REPORT_CORNER=$(2) \
 	  REPORT_SDC=$(call g58_class_sdc,$(1)) REPORT_PARASITICS=$(G58_TIMING_RUN)/parasitics/$(2).spef \
-	  REPORT_OUT=$$@ $(PNR) -no_splash -exit flow/reports/slack_classes.tcl > $$(basename $$@).log 2>&1 \
+	  REPORT_LIBERTY=$(G58_TIMING_RUN)/liberty$(abspath $(PLATFORM_DIR))/lib/NLDM REPORT_OUT=$$@ \
+	  $(OPENROAD) -no_splash -no_init -exit flow/reports/slack_classes.tcl > $$(basename $$@).log 2>&1 \
 	  || { tail -20 $$(basename $$@).log; exit 1; }
 endef
 $(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call g58_class_session,$(mode),$(corner)))))
@@ -242,8 +269,9 @@ g58-signoff: g58-gds
 	$(MAKE) g58-reset-xcheck || status=1; \
 	$(MAKE) g58-own-reports || status=1; \
 	$(MAKE) g58-instance-report || status=1; \
-	$(SIGNOFF) run $(G58_CONFIG) -j 8 $(G58_SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(G58_CONFIG) -j $(SIGNOFF_JOBS) $(G58_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) g58-power-report || status=1; \
 	$(MAKE) g58-path-report || status=1; \
 	$(MAKE) g58-classes || status=1; \
+	$(MAKE) g58-hold-gap || status=1; \
 	exit $$status

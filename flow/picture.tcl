@@ -25,6 +25,35 @@ foreach {role label} {
   lappend macro_labels $label $x $y
 }
 
+# SPARE GROUPS
+# Where PICTURE_SPARES gives the spares' name prefix, each group is marked at
+# the centre of its cells and the spares are highlighted.
+set spare_prefix [expr {[info exists ::env(PICTURE_SPARES)] ? $::env(PICTURE_SPARES) : ""}]
+set spare_labels {}
+if {$spare_prefix ne ""} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${spare_prefix}(g\\d+)_" [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      dict lappend groups $group [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {[dict size $groups] == 0} {
+    error "picture: no spare cells named ${spare_prefix}*"
+  }
+  dict for {group places} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $places {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $places] / 2}]
+    lappend spare_labels [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
 # VIEW
 # Labels need the window, so the image is drawn in it and the window closes
 # once the image is saved. Routing, supplies, fill and taps are left out, so
@@ -39,6 +68,12 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Pins" visible false
   foreach {label x y} $macro_labels {
     add_label -position [list $x $y] -anchor center -size 28 -color white $label
+  }
+  if {$spare_prefix ne ""} {
+    select -type Inst -name "${spare_prefix}*" -highlight 0
+    foreach {x y} $spare_labels {
+      add_label -position [list $x $y] -anchor center -size 18 -color yellow "S"
+    }
   }
   gui::fit
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

@@ -252,9 +252,12 @@ g58-baseline:
 	$(PYTHON) scripts/report_paths.py $(G58_BASE_DIR)/timing/timing --out $(G58_BASE_DIR)/paths.rst
 
 # README PICTURE OF THE GRADE'S LAYOUT
-.PHONY: g58-picture
-g58-picture: $(G58_PNR_DIR)/final.odb
-	$(MAKE) doc/layout_58g.png PNR_DIR=$(G58_PNR_DIR) $(G58_HELD)
+# As release 1.2's picture, with each spare group marked.
+g58-picture: $(G58_PNR_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(G58_PNR_DIR)/final.def \
+	  PICTURE_PNG=doc/layout_58g.png PICTURE_RESOLUTION=0.27 PICTURE_SPARES=spare_ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(G58_PNR_DIR)/readme_picture.log 2>&1 \
+	  || { tail -20 $(G58_PNR_DIR)/readme_picture.log; exit 1; }
 
 # SIGN-OFF OF THE GRADE
 # The grade alone, with the own checks on its layout. G58_SIGNOFF_FLAGS=--record

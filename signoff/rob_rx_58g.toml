@@ -2,14 +2,14 @@ include = "signoff/rob_rx_58g.limits.toml"
 design = "g58/design.json"
 patience = 3
 
+# cfg_clk is core_clk divided by two at the chip's clock generator and phase aligned at the pins.
+related_clocks = [["cfg_clk", "core_clk"]]
+
 # The layout's folders. The grade's record reads release 1.2's routed layout at the grade's clocks
 # with -D syn=build/lp/syn -D pnr=build/lp/pnr.
 [vars]
 syn = "build/g58/syn"
 pnr = "build/g58/pnr"
-
-# cfg_clk is core_clk divided by two at the chip's clock generator and phase aligned at the pins.
-related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "$syn/rob_rx.v"
@@ -95,3 +95,10 @@ reason = "buffer entries are written on the lane clock and read only after the s
 top = "rob_rx_tb"
 files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "build/g58/src/tb/rob_rx_tb.sv"]
 plusargs = ["+test=saturation"]
+
+# The bench list already holds the twelve runs that sign-off allows, so the
+# directed bench of the window command over every slot of every context runs
+# here.
+[[extra_bench]]
+top = "window_bitmap_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/window_bitmap_tb.sv"]

@@ -13,9 +13,10 @@ if {$sdc_mode eq "shift"} {
   set cfg_period  5000.0
   set rx_period   5000.0
 } elseif {$sdc_grade eq "58g"} {
-  set core_period 862.069
-  set cfg_period  1724.138
-  # Lane clocks are timed at +200 ppm, rounded down.
+  # Rounded down to the fs, as every period of the grade.
+  set core_period 862.068
+  set cfg_period  1724.136
+  # Lane clocks are timed at +200 ppm.
   set rx_period   1103.227
 } elseif {$sdc_grade eq "53g"} {
   set core_period 941.176
@@ -126,11 +127,11 @@ if {$sdc_mode ne "func"} {
   set_input_delay {*}$enable_clock -max $scan_outside [get_ports scan_en]
   set_input_delay {*}$enable_clock -min 0 [get_ports scan_en]
   if {$sdc_mode eq "flow" && $sdc_grade eq "58g"} {
-    # The grade's flow times scan_en as the shift mode does. It changes only in shift, within its
-    # 1.5 ns budget, and the 12,884 scan enable pins sample it at the 5 ns shift period; in func it is
-    # held at 0. Timed at the functional period it would be the flow's worst path (record R08),
-    # and repair would buffer and size it for a bound that sign-off never applies. Hold stays as
-    # before, so that repair still sees the shift paths' hold.
+    # The grade's flow times scan_en at the shift period, the only one at which it changes: its
+    # 1.5 ns budget and a 5 ns bound. Sign-off holds it constant in both modes. Timed at the
+    # functional period it was the tree stage's worst path (-151.0 ps on 3,306 pins, record R08),
+    # and repair buffered and sized it for a bound that no mode applies. Hold stays as before, so
+    # that repair still sees the hold of the paths into the core and register domains.
     set_input_delay {*}$enable_clock -max 1500 [get_ports scan_en]
     set_max_delay 5000 -from [get_ports scan_en]
   }

@@ -339,8 +339,8 @@ Scan shift stays at 200 MHz.
 ==============  ===========  ===========  ==================================
 Clock           Nominal      SDC (func)   Source
 ==============  ===========  ===========  ==================================
-``core_clk``    862.069 ps   862.069 ps   lane rate / 50
-``cfg_clk``     1724.138 ps  1724.138 ps  ``core_clk`` / 2, phase aligned
+``core_clk``    862.069 ps   862.068 ps   lane rate / 50
+``cfg_clk``     1724.138 ps  1724.136 ps  ``core_clk`` / 2, phase aligned
 ``rx_clk0..3``  1103.448 ps  1103.227 ps  lane rate / 64, timed at +200 ppm
 ==============  ===========  ===========  ==================================
 
@@ -353,22 +353,24 @@ most 5,900 endpoints under them.
 Release 1.2's routed layout, timed by sign-off at the grade's clocks (record
 R08, Baseline), misses setup on three endpoints and nothing else:
 
-* ``core_clk``, -17.2 ps on two endpoints. The framers' accept logic reaches
+* ``core_clk``, -17.0 ps on two endpoints. The framers' accept logic reaches
   the enable of the store's write gates through 13 levels, and the gate's
   clock pin stands 204 ps ahead of the launching register, at the head of its
   gated branch. It was already release 1.2's worst path (+62.1 ps).
-* ``rx_clk3``, -10.5 ps on one endpoint, the lane's block check (31 levels
+* ``rx_clk3``, -8.6 ps on one endpoint, the lane's block check (31 levels
   from ``raw_block`` to ``group_errors``). Its layout was sized for 1204 ps.
-* The outputs meet with 0.0 ps to spare. The head select of the output stage
-  launches from ``read_slot``, which is clocked 55 ps after the core tree's
-  mean, and drives the east pins through a long wire.
+* The outputs meet with 28.1 ps to spare, and ``out_ready`` with 48.7 ps.
+  The output stage's head select launches from ``read_slot`` and drives the
+  east pins through long wires.
 
-The flow's own timing of that layout reads the same classes 8 to 17 ps
-worse. In release 1.2's flow mode ``scan_en`` is timed at the functional
-period, and a tree stage of the grade in that mode starts at -151.0 ps on
-3,306 scan enable pins (record R08), a bound that sign-off never applies.
-Every other class has margin: the register ports 380 ps and more, the lane
-ports 450 ps and ``out_ready`` 46 ps.
+The flow's own timing of that layout reads ``core_clk`` 17 ps and the lanes
+14 ps worse, and the outputs 43 ps worse, since the router's timer places
+the port budgets' reference register differently. In release 1.2's flow
+mode ``scan_en`` is timed at the functional period, and a tree stage of the
+grade in that mode starts at -151.0 ps on 3,306 scan enable pins (record
+R08), a bound that sign-off never applies.
+Every other class has margin: the register ports 380 ps and more and the
+lane ports 450 ps.
 
 No class needs a new pipeline stage. We fix each at its cause:
 
@@ -393,10 +395,20 @@ No class needs a new pipeline stage. We fix each at its cause:
   endpoints of release 1.2 under 20 ps in either view, sign-off read an
   endpoint at most 3.66 ps worse than the hold stage, and the 99th
   percentile of that gap is 1.55 ps (record R08). Release 1.2's stage aimed
-  at 8 ps and sign-off read 6.8 ps. The grade's hold stage aims at 10 ps, so
-  that sign-off should read 8 ps on all but about one endpoint in a hundred
-  and no endpoint under 6.3 ps. Estimated cost: about 270 more hold buffers
+  at 8 ps and sign-off read 6.8 ps. Sign-off needs no more than 0 ps, and
+  8 ps at sign-off is our own margin. The grade's hold stage aims at 10 ps,
+  so that sign-off should read 8 ps on all but about one endpoint in a
+  hundred and no endpoint under 6.3 ps. Estimated cost: about 270 more hold buffers
   (20 um2), from a trial of the stage at both margins.
+
+The skew tolerance (Elastic buffer, Skew tolerance) shrinks with the block
+time. At the grade T_rx is 1.103227 ns, 6 T_core 5.172 ns and T_block
+1.137703 ns, so six blocks are safe for dd up to 1.688 ns, and five at the
+1.84 ns allowed before. The crossing bound of 600 ps keeps each write
+pointer's data path short, and the Gray bus report reads 46 to 97 ps on the
+grade's layout, so dd stays well under 1.688 ns and the tolerance stays six
+blocks. With dd under 0.60 ns the derivation now promises six blocks, not
+seven.
 
 Setup repair at the tree sizes cells on paths that meet as well as on those
 that fail. The router's option that limits it to failing paths left the tree

@@ -35,6 +35,7 @@ set group_content {
   dff   DFFHQNx1_ASAP7_75t_L 2
 }
 set spare_reach 30.0           ;# um, cell centre to group centre
+set spare_spread 5.0           ;# um, spare centre to its group centre
 set tile_count 6               ;# tiles along each side of the core box
 set least_row_share 0.1        ;# of a tile's area, below which it gets no group
 
@@ -211,6 +212,28 @@ foreach group_name $group_names {
   lappend group_sizes $count
 }
 
+# SPREAD
+# Each spare stays close to its group's centre, so that the distance rule
+# holds for every cell of the group and not only for its centre.
+set widest 0.0
+foreach inst $spares {
+  regexp {^(spare_g\d+)_} [$inst getName] -> group_name
+  lassign [lindex $centres [lsearch -exact $group_names $group_name]] centre_x centre_y
+  set box [$inst getBBox]
+  set distance [expr {hypot([um [expr {[$box xMin] + [$box xMax]}]] / 2.0 - $centre_x,
+    [um [expr {[$box yMin] + [$box yMax]}]] / 2.0 - $centre_y)}]
+  set widest [expr {max($widest, $distance)}]
+}
+if {$widest > $spare_spread} {
+  error [format "spares: a spare lies %.1f um from its group centre, over %.0f um" $widest $spare_spread]
+}
+
+# The spares keep their places in the later stages, whose legalization moves
+# only cells that are merely placed.
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
+
 # REACH
 # Every standard cell of the design, taps left out, to its nearest group.
 set farthest 0.0
@@ -260,6 +283,7 @@ puts $out [format "spare cells %d in %d groups, prefix spare_, %.2f %% of the pl
   [llength $spares] [llength $group_names] [expr {100.0 * [llength $spares] / $cell_count}]]
 puts $out [format "distance rule %.0f um from every standard cell centre to the nearest group centre" $spare_reach]
 puts $out [format "largest distance %.1f um over %d standard cells (%s)" $farthest $cell_count $farthest_cell]
+puts $out [format "largest distance of a spare from its group centre %.1f um, at most %.0f um" $widest $spare_spread]
 puts $out "other cells moved by legalization $moved"
 puts $out ""
 puts $out [format "%-22s %5s %7s %9s" master count um2 total_um2]

@@ -178,11 +178,13 @@ g58-path-report:
 # spares apart from the design.
 G58_SPARE_GROUPS   := 23
 G58_SPARE_DISTANCE := 30
+G58_SPARE_SPREAD   := 5
 G58_SPARE_KINDS    := TIELOx1_ASAP7_75t_R:1,INVx1_ASAP7_75t_R:2,BUFx2_ASAP7_75t_R:1,NAND2x1_ASAP7_75t_R:1,$\
   NOR2x1_ASAP7_75t_R:1,AND2x2_ASAP7_75t_R:1,AND3x1_ASAP7_75t_R:1,OR2x2_ASAP7_75t_R:1,AOI21x1_ASAP7_75t_R:1,$\
   OAI21x1_ASAP7_75t_R:1,AOI22x1_ASAP7_75t_R:1,OAI22x1_ASAP7_75t_R:1,AO22x1_ASAP7_75t_R:1,AO32x1_ASAP7_75t_R:1,$\
   XOR2x2_ASAP7_75t_R:1,XNOR2x2_ASAP7_75t_R:1,DFFHQNx1_ASAP7_75t_L:2
-G58_SPARE_OPTIONS  := --spares spare_ --spare-distance $(G58_SPARE_DISTANCE) --spare-kinds $(G58_SPARE_KINDS) \
+G58_SPARE_OPTIONS  := --spares spare_ --spare-distance $(G58_SPARE_DISTANCE) --spare-spread $(G58_SPARE_SPREAD) \
+  --spare-kinds $(G58_SPARE_KINDS) \
   --spare-groups $(G58_SPARE_GROUPS)
 G58_CHECK_LAYOUT    = $(PYTHON) scripts/check_layout.py --floorplan $(G58_PNR_DIR)/floorplan.def \
   --platform $(PLATFORM_DIR) --sdc constraints/common.sdc --flow flow/common.tcl $(G58_SPARE_OPTIONS)
@@ -250,6 +252,43 @@ g58-baseline:
 	$(MAKE) g58-classes G58_TIMING_RUN=$(G58_BASE_DIR)/timing G58_CLASS_DEF=$(LP_PNR_DIR)/final.def \
 	  G58_CLASS_DIR=$(G58_BASE_DIR)/classes
 	$(PYTHON) scripts/report_paths.py $(G58_BASE_DIR)/timing/timing --out $(G58_BASE_DIR)/paths.rst
+
+# RECORD R08: THE FLOW'S MODE FOR SCAN_EN
+# Release 1.2's flow mode at the grade's clocks is the grade's flow mode
+# without its scan_en block. The flow's own timing of release 1.2's routed
+# layout is read in both, and a placement and tree stage of the grade are run
+# in the older one, in a folder of their own.
+G58_TRIAL_DIR    := $(G58_DIR)/trial_scan_en
+G58_TRIAL_COMMON := $(G58_TRIAL_DIR)/common_scan_en_functional.sdc
+G58_TRIAL_SDC    := $(G58_TRIAL_DIR)/flow_scan_en_functional.sdc
+
+$(G58_TRIAL_SDC): constraints/common.sdc
+	@mkdir -p $(@D)
+	sed '/sdc_mode eq "flow" && $$sdc_grade eq "58g"/,/^  }$$/d' $< > $(G58_TRIAL_COMMON)
+	grep -q 'set_max_delay 5000' constraints/common.sdc
+	! grep -q 'set_max_delay 5000' $(G58_TRIAL_COMMON)
+	printf 'set sdc_mode flow\nset sdc_grade 58g\nsource %s\n' $(G58_TRIAL_COMMON) > $@
+
+# $(call g58_flow_view,NAME,SDC,CORNER) reads release 1.2's routed layout with
+# the router's own extraction.
+define g58_flow_view
+$(G58_TRIAL_DIR)/base_$(1)_$(3).tsv: $(2) FORCE
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_THREADS=2 REPORT_DEF=$(LP_PNR_DIR)/final.def REPORT_CORNER=$(3) \
+	  REPORT_SDC=$(2) REPORT_PARASITICS=extract REPORT_OUT=$$@ \
+	  $(PNR) -no_splash -exit flow/reports/slack_classes.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -20 $$(basename $$@).log; exit 1; }
+endef
+$(foreach corner,SS FF,$(eval $(call g58_flow_view,grade_mode,$(G58_SDC),$(corner))))
+$(foreach corner,SS FF,$(eval $(call g58_flow_view,release_1_2_mode,$(G58_TRIAL_SDC),$(corner))))
+
+.PHONY: g58-scan-en-trial
+g58-scan-en-trial: $(G58_TRIAL_SDC) $(foreach name,grade_mode release_1_2_mode,$(foreach corner,SS FF,\
+  $(G58_TRIAL_DIR)/base_$(name)_$(corner).tsv)) $(G58_NETLIST)
+	$(MAKE) place PNR_DIR=$(G58_TRIAL_DIR)/pnr PNR_NETLIST=$(G58_NETLIST) PNR_SDC=$(G58_TRIAL_SDC) $(G58_INNER_FLAGS)
+	cp $(G58_TRIAL_DIR)/pnr/place.odb $(G58_TRIAL_DIR)/pnr/spares.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(G58_TRIAL_DIR)/pnr PNR_SDC=$(G58_TRIAL_SDC) PNR_THREADS=$(ROUTE_THREADS) \
+	  CTS_ARGS="$(CTS_ARGS)" $(PNR) -no_splash -exit flow/grade_cts.tcl > $(G58_TRIAL_DIR)/pnr/cts.log 2>&1 \
+	  || { tail -20 $(G58_TRIAL_DIR)/pnr/cts.log; exit 1; }
 
 # README PICTURE OF THE GRADE'S LAYOUT
 # As release 1.2's picture, with each spare group marked.

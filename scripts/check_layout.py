@@ -575,7 +575,7 @@ def spare_groups(design, prefix):
     return groups, strays
 
 
-def check_spares(report, design, cells, prefix, kinds, group_count, reach):
+def check_spares(report, design, cells, prefix, kinds, group_count, reach, spread):
     groups, strays = spare_groups(design, prefix)
     spares = {name: group for group, names in groups.items() for name in names}
     masters = {name: design["components"][name]["master"] for name in spares}
@@ -644,6 +644,21 @@ def check_spares(report, design, cells, prefix, kinds, group_count, reach):
         if boxes:
             centres[group] = (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
                               sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
+    # Every spare close to its group's centre, so that the distance rule holds for each of them
+    widest, widest_cell = 0.0, None
+    for name, group in spares.items():
+        component = design["components"][name]
+        if component["place"] is None or group not in centres:
+            widest, widest_cell = math.inf, name
+            continue
+        box = box_of(component, cells)
+        cx, cy = centres[group]
+        distance = math.hypot((box[0] + box[2]) / 2 - cx, (box[1] + box[3]) / 2 - cy)
+        if distance > widest:
+            widest, widest_cell = distance, name
+    report.check("spare groups compact", bool(spares) and widest <= spread,
+                 f"largest distance {widest:.1f} um from {widest_cell} to its group centre, at most {spread:g} um")
+
     farthest, farthest_cell, counted = 0.0, None, 0
     for name, component in design["components"].items():
         kind = cells[component["master"]]["class"]
@@ -697,14 +712,16 @@ def main():
     parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare cells, which are checked apart")
     parser.add_argument("--spare-distance", type=float, metavar="UM",
                         help="largest distance from a standard cell to the nearest spare group")
+    parser.add_argument("--spare-spread", type=float, metavar="UM",
+                        help="largest distance from a spare to its group's centre")
     parser.add_argument("--spare-kinds", metavar="MASTER:COUNT,...", help="content of every spare group")
     parser.add_argument("--spare-groups", type=int, metavar="N", help="number of spare groups")
     args = parser.parse_args()
-    spare_options = (args.spare_distance, args.spare_kinds, args.spare_groups)
+    spare_options = (args.spare_distance, args.spare_spread, args.spare_kinds, args.spare_groups)
     if args.spares is None and any(option is not None for option in spare_options):
         parser.error("the spare options need --spares")
     if args.spares is not None and any(option is None for option in spare_options):
-        parser.error("--spares needs --spare-distance, --spare-kinds and --spare-groups")
+        parser.error("--spares needs --spare-distance, --spare-spread, --spare-kinds and --spare-groups")
 
     report = Report()
     try:
@@ -724,7 +741,7 @@ def main():
         spares = frozenset()
         if args.spares is not None:
             spares = check_spares(report, placed, cells, args.spares, read_spare_kinds(args.spare_kinds),
-                                  args.spare_groups, args.spare_distance)
+                                  args.spare_groups, args.spare_distance, args.spare_spread)
         check_scan(report, placed, cells, read_scan_plan(args.sdc), spares)
         check_layers(report, placed, args.flow)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:

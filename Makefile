@@ -58,19 +58,36 @@ doc-check:
 # GDS with its views. The scan shift through the routed netlist, the
 # four-state reset check and the project's own reports run on the layouts of
 # releases 1.1, 1.2 and 1.3, and the sign-off command on all four. The four
-# parts share no file once their layouts are built, so make -j runs them side
-# by side, each sign-off run on SIGNOFF_JOBS jobs. Every step runs, and the
-# target fails if any did. SIGNOFF_FLAGS=--record writes the ECO's rows of
-# runs/signoff.csv, LP_SIGNOFF_FLAGS those of release 1.2, G58_SIGNOFF_FLAGS
-# those of the grade and BASE_SIGNOFF_FLAGS those of release 1.0.
+# layouts are built first, since each configuration's frozen table reads the
+# one before it. Releases 1.0 and 1.1 then form one chain of checks and
+# releases 1.2 and 1.3 another, and make -j runs the two side by side. Each
+# chain holds one sign-off run at a time, on SIGNOFF_JOBS jobs, since five runs
+# at once ran out of the machine's 47 GB. Every check runs, and the target
+# fails if any did. SIGNOFF_FLAGS=--record writes
+# the ECO's rows of runs/signoff.csv, LP_SIGNOFF_FLAGS those of release 1.2,
+# G58_SIGNOFF_FLAGS those of the grade and BASE_SIGNOFF_FLAGS those of
+# release 1.0.
 SIGNOFF_FLAGS ?=
 BASE_SIGNOFF_FLAGS ?=
 LP_SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff base-release eco-release base-signoff instance-report lp-signoff
+.PHONY: signoff signoff-chain-1 signoff-chain-2 base-release eco-release base-signoff instance-report lp-signoff
 signoff:
-	$(MAKE) -k base-release eco-release lp-signoff g58-signoff
+	$(MAKE) gds eco-gds lp-gds g58-gds
+	$(MAKE) -k signoff-chain-1 signoff-chain-2
+
+signoff-chain-1:
+	status=0; \
+	$(MAKE) base-release || status=1; \
+	$(MAKE) eco-release || status=1; \
+	exit $$status
+
+signoff-chain-2:
+	status=0; \
+	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) g58-signoff || status=1; \
+	exit $$status
 
 # Release 1.0 and its path excerpts.
 base-release: gds

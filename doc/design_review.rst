@@ -530,3 +530,104 @@ clock, over directed cases and 20,000 random cycles.
      - Reworded in the plan and the wrapper.
      - none
      - Documented.
+
+Review of release 1.3
+=====================
+
+The 58G grade (plan, Speed grade 58G) lays release 1.2's RTL out anew at the
+grade's clocks with spare cells. Before its first whole sign-off run the plan,
+the grade's constraints, the bench patch (``g58/tb.patch``) with the reason
+of each hunk, the spare stage and the grade's layout scripts went to one
+reviewer with the requirements and the plan. The reviewer worked cases by
+reading, ran the layout check on two edited copies of a trial layout, and
+ran two small timing sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 16 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - The plan's baseline figures (-17.2, -10.5 and 0.0 ps) came from the
+       router's timer, not from sign-off, which reads -17.0, -8.6 and
+       +28.1 ps. The argument that a new layout recovers the three
+       endpoints rested on their size alone.
+     - medium
+     - The plan quotes sign-off's figures and names the router's as such.
+       R08 gives both, and the trial layout that met them.
+     - ``make g58-baseline``
+     - Fixed in the plan and R08.
+   * - R2
+     - The skew tolerance was not derived again. With the fixed 1.84 ns of
+       dd the grade gives five blocks, not six.
+     - medium
+     - The plan derives it at the grade: six blocks for dd up to 1.688 ns,
+       with the layout's pointer buses at 46 to 97 ps.
+     - Gray bus report of the grade
+     - Fixed in the plan. No per-link dd figure was added to the report.
+   * - R3
+     - ``CORE_RESTART_WORDS`` stayed 22, though part of that lead is the
+       16 ns core reset. At the grade the core sweeps started 1.2 words
+       early, and two of eight ended with one word after the restart
+       instead of two.
+     - medium
+     - The lead follows the reset length in lane words: 23 at the grade,
+       22 at the default period.
+     - restart run at the grade's clocks
+     - Fixed in the bench patch.
+   * - R4
+     - The distance rule measured to a group's centre and bounded no
+       member: a spare flop moved 25 um still passed.
+     - medium
+     - Every spare must lie within 5 um of its group's centre, in the
+       stage and in the layout check.
+     - the layout check on the moved copy
+     - Fixed. The check fails that copy (26.5 um).
+   * - R5
+     - ``scan_en``'s hold into the lane domains is timed nowhere: the core
+       to lane hold exceptions cut it in the flow, and sign-off holds it
+       constant. The comment said that the flow times it as shift does.
+     - low
+     - Reason restated. The cut is as in releases 1.0 to 1.2.
+     - a flow session from ``scan_en`` to a lane SE pin
+     - Open, listed.
+   * - R6
+     - The 46 tied spare flops stand in the delivered views as unclocked
+       register pins, and the read-back only compares counts.
+     - low
+     - The integration notes list them.
+     - view read-back
+     - Open, listed. The read-back was not changed.
+   * - R7
+     - The grade's core and register periods were rounded up by 34 and
+       69 fs.
+     - low
+     - 862.068 and 1724.136 ps.
+     - sign-off timing
+     - Fixed.
+   * - R8
+     - The hold gap was read on release 1.2 at FF only, the 8 ps aim at
+       sign-off was not called the team's own, and the hold stage fails on
+       an endpoint that it skips for setup.
+     - low
+     - The plan calls the 8 ps our own margin, and the grade's sign-off
+       target writes its own gap report.
+     - ``make g58-hold-gap``
+     - Partly fixed. SS is not compared, and the stage's gate is kept.
+   * - R9
+     - The spares were left placed, and the later stages moved 29 of them
+       by up to 0.81 um.
+     - low
+     - The spares are fixed in place after their stage.
+     - spare places in the spare stage's DEF and the final DEF
+     - Fixed.
+
+Lesser notes that were taken: the deskew bound's margin holds at the grade
+(14.08 ns under the scaled 14.66 ns), each group's tie cell drives 45 pins,
+and a metal-only fix does not rebuild the tree, so the reason for leaving the
+spare flops unmarked matters only if the tree is built again.

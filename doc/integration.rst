@@ -34,7 +34,11 @@ What changed:
   add six flops (``read_pending``, without reset), which brings the scan
   flops to 12,884.
 * Power. The workload run reads 50.62 mW at TT against 61.70 mW for
-  release 1.1 (Power and grid).
+  release 1.1 (Power and grid). Most of the saving is the macros' Liberty
+  power, 18.82 to 8.01 mW, and it rests on the kit's macro view, which
+  charges internal power on every clock edge whatever ``ce`` is. A compiled
+  SRAM usually gates its own clock on its enable, so the chip must judge the
+  figure again with the production macro's views.
 * Timing views. The layout is new from synthesis on, so every timing model,
   every SDC's budget numbers (the clock arrivals in each file's header) and
   every SPEF is new. Each must be taken from release 1.2's views, per mode

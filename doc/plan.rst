@@ -453,8 +453,9 @@ must be settled with that fix.
 * Places. The core is cut into 6 by 6 tiles of about 37 um. Each tile whose
   rows fill at least 10% of it gets a group at the centre of its row area,
   and the 13 tiles under the notch or the macros get none. Every standard cell
-  must lie within 30 um of a group's centre, and on release 1.2's placement
-  the largest distance is 27.5 um.
+  must lie within 30 um of a group's centre and every spare within 5 um of
+  it, so that each cell has every kind within 35 um. On release 1.2's
+  placement the largest distance is 27.5 um.
 * Connections. Every input, the flops' D and clock included, is tied to the
   group's ``TIELOx1``, and every output is left open. The tied clocks keep the
   flops off every tree.
@@ -462,7 +463,8 @@ must be settled with that fix.
   neither sizes nor buffers them. The flops are left unmarked, since the tree
   builder stops on a marked flop, and repair may not use their cell.
 * Placing. The spares are legalized with every other cell locked, and the
-  stage fails if another cell moves or a cell lies beyond 30 um of a group.
+  stage fails if another cell moves or either distance is exceeded. The
+  spares are then fixed in place for the later stages.
 * Names. Every spare's name starts with ``spare_``. The grade's layout, scan
   and instance checks count the spares apart (count, kinds, tied inputs,
   unloaded outputs, distance) and hold every other cell to the rules of the

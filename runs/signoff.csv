@@ -16,6 +16,23 @@ rob_rx,setup_slack_ns,0.084163
 rob_rx,synth_cells,42740
 rob_rx,timed_endpoints,55322
 rob_rx,wire_length_um,563327
+rob_rx_58g,bench_cycles,14579
+rob_rx_58g,bench_drain_pkts_per_kcycle,996.1
+rob_rx_58g,bench_release_latency_cycles,6
+rob_rx_58g,bench_sustained_pkts_per_kcycle,303
+rob_rx_58g,cell_area_um2,8827.93
+rob_rx_58g,core_area_um2,48802.6
+rob_rx_58g,die_area_um2,49761.7
+rob_rx_58g,excepted_endpoints,5448
+rob_rx_58g,exceptions,14
+rob_rx_58g,hold_slack_ns,0.007657
+rob_rx_58g,max_delays_ns,0.6
+rob_rx_58g,period_ns,0.862068
+rob_rx_58g,power_mw,55.6265
+rob_rx_58g,setup_slack_ns,0.052517
+rob_rx_58g,synth_cells,42727
+rob_rx_58g,timed_endpoints,55358
+rob_rx_58g,wire_length_um,556939
 rob_rx_eco,bench_cycles,14579
 rob_rx_eco,bench_drain_pkts_per_kcycle,996.1
 rob_rx_eco,bench_release_latency_cycles,6

@@ -579,7 +579,8 @@ ran two small timing sessions.
      - The lead follows the reset length in lane words: 23 at the grade,
        22 at the default period.
      - restart run at the grade's clocks
-     - Fixed in the bench patch.
+     - Fixed. Every core sweep of the restart run at the grade now ends on
+       two or more words after the restart (R08 sign-off bench run).
    * - R4
      - The distance rule measured to a group's centre and bounded no
        member: a spare flop moved 25 um still passed.
@@ -609,7 +610,7 @@ ran two small timing sessions.
      - low
      - 862.068 and 1724.136 ps.
      - sign-off timing
-     - Fixed.
+     - Fixed. Sign-off's constraint checks pass with the shorter periods.
    * - R8
      - The hold gap was read on release 1.2 at FF only, the 8 ps aim at
        sign-off was not called the team's own, and the hold stage fails on
@@ -625,7 +626,8 @@ ran two small timing sessions.
      - low
      - The spares are fixed in place after their stage.
      - spare places in the spare stage's DEF and the final DEF
-     - Fixed.
+     - Fixed. All 437 spares stand in the final DEF where the spare stage
+       put them.
 
 Lesser notes that were taken: the deskew bound's margin holds at the grade
 (14.08 ns under the scaled 14.66 ns), each group's tie cell drives 45 pins,

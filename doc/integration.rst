@@ -12,11 +12,86 @@ floorplan and clocking in the rob_rx plan.
 
 The views are those of release 1.2, a new layout of release 1.1's RTL in
 which each SRAM wrapper gates its macro's clock, on release 1.1's outline,
-pins and macro places (record R07). Figures come from that layout, from the
+pins and macro places (record R07). A chip that runs its lanes at 58 Gb/s
+takes the 58G grade (release 1.3) instead, whose differences are in the
+next section. Figures come from that layout, from the
 views that ``make views`` builds from it, from the project's own reports on
 it (clock trees, clock slew, Gray buses, scan chains) and from its sign-off
 run (``signoff run signoff/rob_rx_lp.toml``, R07). Where a figure is quoted
 from an earlier release, the text says so.
+
+The 58G grade (release 1.3)
+===========================
+
+The 58G grade is release 1.2's RTL laid out anew for 58 Gb/s lanes, on the
+same outline, pins, pin order and macro places, with spare cells (rob_rx
+plan, Speed grade 58G; record R08). Function, register map, protocol and
+latency in cycles are those of release 1.2. Its views are made by ``make
+g58-views`` in ``build/g58/views``, from the mode files ``func_58g.sdc`` and
+``shift.sdc``, and every view of release 1.2 must be replaced by the grade's,
+per mode and corner.
+
+==============  ======  ============  ============  =====================================
+Clock pin       Edge    Frequency     SDC period    Relation
+==============  ======  ============  ============  =====================================
+``core_clk``    north   1.16 GHz      862.068 ps    lane rate / 50
+``cfg_clk``     north   580 MHz       1724.136 ps   ``core_clk`` / 2, edges aligned
+``rx_clk0..3``  west    906.25 MHz    1103.227 ps   recovered, +/-200 ppm, timed at +200
+==============  ======  ============  ============  =====================================
+
+Shift stays at 200 MHz on every clock.
+
+* Port budgets. They are the same in ps as for release 1.2 (420 ps on the
+  lanes, 470 ps on ``out_*`` and ``out_ready``, 850 ps on the AXI ports,
+  1.5 ns on the scan ports in shift), so each leaves less of the shorter
+  period to the block. Sign-off reads the outputs at +92.4 ps and
+  ``out_ready`` at +88.7 ps at SS, the lanes' inputs at +448.9 ps and the
+  AXI ports at +382.1 ps or more. Hold at FF is +9.1 ps or more on every
+  port (R08, Margins).
+* Latency. The release latency is 6 core cycles as before, 5.2 ns at the
+  grade's clock. The front end, the restart bounds and the deskew time in
+  blocks are unchanged, so every time in ns is 53.125/58 of release 1.2's.
+* Skew tolerance. Six blocks of link skew hold while the two lanes' write
+  pointers reach the core side within 1.688 ns of each other, against
+  1.84 ns at 53.125 Gb/s. The grade's pointer buses take 106.6 ps at most
+  (``build/g58/views/rob_rx_gray_buses.rpt``).
+* Insertion delay. The register arrivals of the grade's delivered SDC, mean
+  early and late in ps, with the clock trees report's late range:
+
+  ============  =========  ===============  =============  ===============
+  Clock pin     Registers  SS early / late  SS late range  FF early / late
+  ============  =========  ===============  =============  ===============
+  ``core_clk``  8,276      254.1 / 301.6    296.8 - 330.8  155.1 / 181.0
+  ``cfg_clk``   160        267.9 / 309.9    310.5 - 314.0  156.0 / 178.7
+  ``rx_clk0``   1,112      156.6 / 189.7    191.1 - 196.6  95.8 / 113.7
+  ``rx_clk1``   1,112      172.5 / 208.8    207.6 - 218.1  105.1 / 124.5
+  ``rx_clk2``   1,112      146.8 / 178.9    177.0 - 186.6  87.9 / 104.8
+  ``rx_clk3``   1,112      171.4 / 206.3    205.2 - 214.9  104.9 / 123.9
+  ============  =========  ===============  =============  ===============
+
+  The six SRAM clock pins lead the ``core_clk`` register mean by 40.4 to
+  69.8 ps at SS. The alignment room between ``cfg_clk`` and ``core_clk`` at
+  the pins was not measured for the grade.
+* Hold. The hold stage aims at 10 ps of slack in the flow's timing, and
+  sign-off reads +7.7 ps at FF. Setup is +52.5 ps at SS.
+* Power. The workload run reads 55.63 mW at TT, with the grade's SRAM
+  allowance of 4.4 and 1.65 mW a macro (20.9 mW). The SRAMs' own Liberty
+  power is 8.66 mW, under the same caveat as for release 1.2.
+* Spare cells. 23 groups of 19 cells stand in the rows, every input tied to
+  the group's ``TIELOx1`` and every output open, with names ``spare_gNN_*``.
+  Each group holds two ``INVx1`` and one each of ``BUFx2``, ``NAND2x1``,
+  ``NOR2x1``, ``AND2x2``, ``AND3x1``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``,
+  ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``AO32x1``, ``XOR2x2`` and
+  ``XNOR2x2`` (RVT), and two ``DFFHQNx1`` (LVT). Their places are in
+  ``build/g58/pnr/spares.rpt``. The 46 spare flops have their clock pins
+  tied low, so each timing view shows 46 unclocked register pins in func
+  (8,942 in shift, with the 8,896 behind the clock gates) that belong to no
+  path. A fix that uses a spare flop puts a register outside the scan
+  chains.
+
+What did not change: ports, pins, pin order, outline, macro places, the
+power grid, the port budgets, the exceptions with their written reasons, and
+the rules by which the port budgets are written.
 
 Changes in release 1.2
 ======================
@@ -643,3 +718,9 @@ Open items
   1.1 aimed at 11 ps.
 * The ``core_clk`` insertion is 343.3 ps at SS against the specification's
   350 ps (clock trees report), 6.7 ps of margin.
+* In the 58G grade hold has 7.7 ps of margin at FF and setup 52.5 ps at SS
+  (R08). The alignment room between ``cfg_clk`` and ``core_clk`` at the pins
+  was not read for the grade, so the chip must read it from the grade's
+  views.
+* The grade's 46 spare flops show as unclocked register pins in its views,
+  and the read-back compares counts only.

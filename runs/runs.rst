@@ -27,4 +27,9 @@ r07 attempt 1, gates at the tap         none     layout only   +42.4    0      +
 r07 attempt 2, hold after routing       fa42c71  sign-off      +80.8    0      +5.9   0         0      8,933
 r07 attempt 3, gates beside the macros  e7b8ce6  sign-off      +62.1    0      +6.8   0         0      8,821
 r07 make signoff, clean checkout        fbb0bbf  sign-off      +62.1    0      +6.8   0         0      8,821
+r08 baseline, release 1.2 at 58G        1dceea0  timing only   -17.0    -41    +6.8   n/a       n/a    8,821
+r08 trial, 8 ps hold aim, no spares     none     timing only   +10.9    0      +6.1   0         n/a    8,816
+r08 attempt 1, periods rounded up       e4f72fb  stopped       n/a      n/a    n/a    0         n/a    n/a
+r08 attempt 2, working build            d211998  sign-off      +52.5    0      +7.7   0         0      8,828
+r08 make signoff, clean checkout        4222f5a  sign-off      +52.5    0      +7.7   0         0      8,828
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========

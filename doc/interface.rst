@@ -116,7 +116,9 @@ Address             Name           Access  Reset       Fields
 0x004               LANE_STATUS    RO      lock        [3:0] block lock per lane, [7:4] marker seen per lane
 0x008               LINK_STATUS    RO      0           link 0: [0] deskewed, [1] lane B leads, [4:2] skew;
                                                        link 1: [16], [17], [20:18]
-0x00C               OVERFLOW       RW1C    0           [3:0] sticky elastic buffer overflow per lane
+0x00C               OVERFLOW       RW1C    0           [3:0] sticky elastic buffer overflow per lane,
+                                                       [11:8] LOCK_LOST, sticky lock loss per lane (release
+                                                       1.4 only)
 0x010               WINDOW_CMD     WO      none        [4:0] context, [7] force, [19:8] new head,
                                                        [31:20] expected head
 0x014               WINDOW_STATUS  RO      0           [0] busy, [2:1] last result, [15:8] packets discarded
@@ -158,6 +160,22 @@ Status
   core's one-cycle pulse is stretched to two core cycles so that a
   ``cfg_clk`` edge sees it. The bit stays set until a write of 1 to it with
   ``s_axi_wstrb[0]`` high, or a cfg reset. A core reset does not clear it.
+* A LOCK_LOST bit (OVERFLOW[11:8], release 1.4 only) is set in every
+  ``cfg_clk`` cycle in which its lane's lock, as LANE_STATUS[3:0] reads it,
+  is 0, and shows in a read from the next cycle on. It stays set until a write
+  of 1 to it with ``s_axi_wstrb[1]`` high acts in a cycle in which
+  LANE_STATUS[3:0] reads the lane locked. A write in a cycle in which it reads
+  the lane unlocked leaves the bit set, and since that status follows the lane
+  by up to three cycles, so does a write in the first cycles after the lane
+  locks again. A cfg reset clears the bit and a core reset does not. After a
+  cfg reset it reads 0 until its lane is seen unlocked, and after every lock
+  loss, lane reset or rx reset it reads 1 until cleared. Every lock loss that
+  is seen in or after the cycle of a clearing write is so read as 1 by every
+  later read until the next clear. A loss that ends between a read and the
+  next clear is cleared with it, so firmware clears a bit first and then
+  polls it. The OVERFLOW bits and the LOCK_LOST bits are cleared
+  independently, each by its own byte strobe. In releases 1.0 to 1.3,
+  OVERFLOW[11:8] reads 0.
 
 Counters
 --------
@@ -234,6 +252,7 @@ register access during a core reset            Served. Counters, LINK_STATUS, LA
                                                WINDOW_CMD is refused with SLVERR.
 register access during a lane reset            Served. The lane's lock bit reads 0 within three ``cfg_clk`` cycles.
 OVERFLOW clear and a new overflow              The bit stays set.
+LOCK_LOST clear while the lane is unlocked     The bit stays set (release 1.4).
 ``out_ready`` low for long                     ``out_valid`` and ``out_data`` hold. The FIFO fills, picks stop, and the
                                                store goes on accepting every packet inside its window. Packets beyond a
                                                context's window are dropped as window. When ``out_ready`` rises the

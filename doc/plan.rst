@@ -470,6 +470,199 @@ must be settled with that fix.
   unloaded outputs, distance) and hold every other cell to the rules of the
   earlier releases.
 
+Release 1.4 metal ECO
+---------------------
+
+The chip's firmware polls LANE_STATUS and can miss a lock loss that ends
+between two polls. Release 1.4 adds a sticky LOCK_LOST bit per lane in
+OVERFLOW[11:8] (rob_rx interface, Status). The grade keeps its base layers,
+so the bits are built from release 1.3's spare cells on its routed layout,
+and only metal and via layers change. Release 1.2 has no spares and stays as
+it is.
+
+In the RTL each bit is one register in ``cfg_regs``::
+
+  lock_lost <= cfg_reset ? 0 : (lock_lost & ~clear) | ~lane_locked_sync
+
+with ``clear`` the write data bits 11:8 of a write to 0x00C under
+``s_axi_wstrb[1]``, and the read mux gives ``{lock_lost, 4'd0,
+overflow_flags}`` at 0x00C. The reset is synchronous, as for every other
+register of the module, so the spare flops, which have no reset pin, take it
+through their D logic.
+
+Signals taken from the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's netlist is flat, so the terms of the change were found by
+simulating its cones with random register values and comparing each net with
+the RTL's term. The address registers were drawn near 0x00C (four in ten
+exactly 0x00C, four in ten one bit away), since a uniform draw meets a
+twelve-bit decode once in 4,096 vectors. The equivalence check of sign-off
+proves the result.
+
+=======================  =================  ==========================================  ======
+Term                     Net (driver)       Function                                    Layers
+=======================  =================  ==========================================  ======
+write to OVERFLOW        ``_22373_`` AND5   ``write_now & write_addr == 0x00C``         M2-M4
+strobe 1                 ``_22366_`` INV    ``write_strobe[1]``                         M2-M3
+read data, live          ``_22321_`` AND2   ``state == READ_DATA & ~cfg_reset``         M2-M4
+read of 0x00C, inverted  ``_22499_`` NAND2  ``~(read_addr == 0x00C)``                   M2-M5
+cfg reset, inverted      ``_17482_`` INV    ``~cfg_reset``, first net after the         M2-M4
+                                            synchronizer's own net
+lock, inverted           stage 2 QN         ``~lane_locked_sync[i]``                    M2-M4
+write data               ``write_data`` QN  bit 9 and 10 inverted; bits 8 and 11 from   M2-M4
+                         or its inverter    the inverters behind the flops
+old read data            ``rdata`` D nets   the read mux of bits 8 to 11, 0 at 0x00C    M2-M4
+=======================  =================  ==========================================  ======
+
+The read of 0x00C is decoded only in ``_22499_`` and its two inputs, all of
+which have wire on M5, so the change cannot stay below M5 unless it decodes
+the twelve address bits again. The reset is taken from the first net of the
+reset's tree, which drives 17 logic inputs and the next inverter. The tree's
+later nets carry wire on M5 to M7, which the router would lay anew, and
+release 1.1 showed that the synchronizer's own net must not be loaded.
+
+Logic as the spares build it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group holds one gate of each kind and two flops, so each group serves two
+lanes in two styles. Style A keeps the flag in the flop (QN is its inverse),
+style B keeps the inverse (QN is the flag). Group g19 (56, 203 um) takes
+lanes 0 (A) and 1 (B), and group g20 (92, 204 um) lanes 3 (A) and 2 (B).
+These are the groups nearest the register target's area, which spans
+x = 47 to 90 um and y = 179 to 221 um. Group g20 lies 2 um east of it.
+
+==========  ==========================================================  ==========================
+Spare       Function                                                    Per group
+==========  ==========================================================  ==========================
+INVx1 (1)   ``hit = ~_22499_``                                          read of 0x00C
+AND3x1      ``select = _22321_ & hit & hit``                            read select
+OAI22x1     ``select_n = ~((hit | hit) & (_22321_ | _22321_))``         read select, inverted
+AND2x2      ``clear = _22373_ & _22366_``                               clear strobe
+NAND2x1     ``clear_n = ~(_22373_ & _22366_)``                          clear strobe, inverted
+AOI21x1     ``kept = ~((clear & data) | flag_n)``                       A: flag and no clear
+AO22x1      ``next = (reset_n & lock_n) | (reset_n & kept)``            A: flop input
+DFFHQNx1    ``flag_n = ~flag``                                          A: the flag
+NOR2x1      ``read = ~(flag_n | select_n)``                             A: flag at 0x00C
+OR2x2       ``rdata = old | read``                                      A: read data bit
+AO32x1      ``kept = (flag & clear_n & clear_n) | (flag & data_n)``     B: flag and no clear
+OAI21x1     ``next_n = ~((lock_n | kept) & reset_n)``                   B: flop input
+DFFHQNx1    ``flag = ~next_n`` delayed                                  B: the flag
+AOI22x1     ``rdata_n = ~((flag & select) | old)``                      B: read data bit, inverted
+INVx1 (0)   ``rdata = ~rdata_n``                                        B: read data bit
+==========  ==========================================================  ==========================
+
+Each group uses 15 of its 19 cells and leaves BUFx2, XOR2x2, XNOR2x2 and the
+tie cell. The other 21 groups stay as they are, so 407 spares are left.
+
+Nets broken and made
+~~~~~~~~~~~~~~~~~~~~
+
+The stage rewires 114 pins on 51 nets:
+
+* 30 new nets, 15 in each group.
+* 15 nets of release 1.3 that gain inputs: the five signals above, the four
+  lock nets, four write data nets and two ``cfg_clk`` leaves. Each keeps its
+  wires, and the router adds a branch on M2 to M4, except ``_22499_``, whose
+  M5 wire takes it anew below M5.
+* The four old read data nets lose the flop's D pin, which the new gate
+  drives, and gain the gate's input. They are routed anew.
+* The tie nets of g19 and g20 lose the used pins and are routed anew.
+
+Each net's new delay was estimated after review from the kit's slow-corner
+Liberty slopes and the platform's wire values, with its worst path class.
+Only the old read data nets lie on a path of one core period: the counters
+and CONTEXT reach ``s_axi_rdata`` from ``core_clk`` in 862 ps at the grade.
+
+=====================  ===========================  ==========  =============  ==============================
+Net                    Added load                   Added wire  Path class     Estimated delay added at SS
+=====================  ===========================  ==========  =============  ==============================
+``_22373_``            4 inputs (2 groups)          70 um       cfg to cfg     60 to 80 ps, of 1,724 ps
+``_22366_``            4 inputs                     70 um       cfg to cfg     55 to 100 ps
+``_22321_``            6 inputs                     70 um       cfg to cfg     about 60 ps
+``_22499_``            2 inputs, laid anew          50 um       cfg to cfg     about 40 ps
+``_17482_``            6 inputs                     70 um       cfg to cfg     about 35 ps
+lock nets (4)          1 input each                 25-40 um    cfg to cfg     30 to 45 ps
+write data (4)         1 input each                 20-40 um    cfg to cfg     20 to 40 ps
+``cfg_clk`` leaves     2 clock pins each            20 um       clock          1 ps of latency
+old read data (4)      1 (style A) or 2 (style B)   25-70 um    core to cfg    80 to 250 ps, of 862 ps
+                       gate inputs for the D pin
+=====================  ===========================  ==========  =============  ==============================
+
+The read mux of bits 11:8 is shared with the counters and CONTEXT, so its
+worst path, which release 1.3 meets with about 177 ps in the flow's timing,
+pays for the detour to the group and back and one or two gates, the worst on
+lanes 2 and 3, whose group lies 32 um from the read data flops. The upper
+estimate would miss by up to 70 ps. No spare group is closer, and the read
+gates of both styles take the group's only gates of their kinds, so a miss
+would be won back only by moving a lane's read gates to another group. The
+ECO's stage is therefore timed as a whole before the plan's choice stands. In shift mode the change's paths are all inside ``cfg_clk``, no
+new register joins a chain and no port path changes, so the shift mode's port
+bounds are not touched.
+
+New paths
+~~~~~~~~~
+
+======================================  ========================  =====================
+Path                                    Setup at SS (cfg_clk)     Hold at FF
+======================================  ========================  =====================
+lock synchronizer to the flag           above 1,400 ps            about 20 ps
+write data, strobe and decode to flag   above 1,200 ps            above 40 ps
+flag to ``s_axi_rdata[11:8]``           above 1,400 ps            about 25 ps
+reset to the flag                       above 1,300 ps            above 30 ps
+======================================  ========================  =====================
+
+Each endpoint of the change must read at least 8 ps of hold at sign-off. It
+is judged on sign-off's timer, since the flow read hold up to 3.66 ps kinder
+than sign-off on release 1.2 (record R08). No
+buffer can be added, so a miss would be won back only by another spare kind
+or another group. No timing exception is added.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+* The flops of g19 hang on ``clknet_leaf_2_cfg_clk`` (32 sinks, its buffer
+  17 um away) and those of g20 on ``clknet_leaf_5_cfg_clk`` (27 sinks, 16 um
+  away). Both leaves have wire on M4 and below only. The added 20 um and two
+  clock pins add about 1 ps to each leaf, and the new sinks sit within 10 ps
+  of the leaves' other sinks.
+* The cfg reset reaches the flags through their D logic from ``_17482_``, one
+  inverter after the synchronizer, so a cfg reset clears a flag at the first
+  ``cfg_clk`` edge while it is held, which the 16 ns minimum reset covers.
+* The four flops stay outside the scan chains. The spares hold no mux, and a
+  mux built from AO22x1 and INVx1 would take the gates that the logic needs.
+  The flags are so neither set nor read by shift. Their update gates are
+  lost to the stuck-at scan test, and the read gates are observed at
+  ``s_axi_rdata[11:8]`` only with a known flag, so we count them as lost
+  too: the 110 pins of the 30 used spares, or 220 stuck-at faults. The chains and their length are release 1.3's, and the shift
+  test runs on the ECO's netlist.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+New wire lies on M2 to M4, since M3 and M4 cross the 36 um between the groups
+and the registers with room to spare and M5 and above carry the long nets of
+the core. Each new pin takes a VIA12, whose enclosure is drawn on M1, and
+``_22499_``'s new route drops one VIA45. The ECO therefore changes M1, V1,
+M2, V2, M3, V3, M4, V4 and M5, nine masks, and keeps M6 to M9, V5 to V8 and
+every base layer. Without ``_22499_`` it would change seven.
+
+The stage holds every other net's wires as special wiring in a scratch
+session, routes the change's nets there, and splices their wiring into
+release 1.3's DEF, so no other net can move. No cell is added, removed,
+moved or resized, and the fill stays as it is.
+
+Checks
+~~~~~~
+
+* The bench patch checks the bits in the resets and overflow runs, and fails
+  on release 1.3's RTL with its own LOCK_LOST lines.
+* Mutants of the change (eco/metal/mutants) run against those runs.
+* Sign-off compares the layout with release 1.3's by its frozen table, and
+  proves the ECO's netlist equal to the resynthesized RTL.
+* Every own check of release 1.3 runs on the ECO's layout. The layout check
+  counts used spares apart and holds the unused ones to release 1.3's rules.
+
 Lanes
 =====
 

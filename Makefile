@@ -8,6 +8,7 @@ include flow/views.mk
 include eco/eco.mk
 include lp/lp.mk
 include g58/g58.mk
+include eco/metal/metal.mk
 include flow/hold_gap.mk
 include tests/formal/formal.mk
 
@@ -23,11 +24,14 @@ CI_DIR  := build/ci
 # the restart run on release 1.0's RTL, which must fail, and the mutants of the release 1.1 change,
 # the layout through placement, the equivalence of the placed netlist with the RTL, the early
 # sign-off on the placed DEF, the floorplan and scan targets, and the documents. The function
-# checks of release 1.2's patched copy and the proof of its SRAM clock gates run as well, and the
-# 58G grade's function checks on its patched copy and its early sign-off on its placed DEF.
+# checks of release 1.2's patched copy and the proof of its SRAM clock gates run as well, the
+# 58G grade's function checks on its patched copy and its early sign-off on its placed DEF, and
+# release 1.4's function checks on its patched copy, its LOCK_LOST runs on release 1.3's RTL,
+# which must fail, and the mutants of its change.
 .PHONY: test function early equiv-place constraints-place doc-check
 test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants lp-function sram-gate-proof \
-  place constraints-place equiv-place early check-layout g58-function g58-early
+  place constraints-place equiv-place early check-layout g58-function g58-early metal-function \
+  metal-lock-lost-base metal-mutants
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -54,18 +58,19 @@ doc-check:
 
 # SIGN-OFF
 # Rebuilds release 1.0's layout to GDS and signs it off, then the functional
-# ECO of release 1.1 on it, release 1.2's layout and the 58G grade's, each to
-# GDS with its views. The scan shift through the routed netlist, the
-# four-state reset check and the project's own reports run on the layouts of
-# releases 1.1, 1.2 and 1.3, and the sign-off command on all four. The four
-# layouts are built first, since each configuration's frozen table reads the
-# one before it. Releases 1.0 and 1.1 then form one chain of checks and
-# releases 1.2 and 1.3 another, and make -j runs the two side by side. Each
-# chain holds one sign-off run at a time, on SIGNOFF_JOBS jobs, since five runs
-# at once ran out of the machine's 47 GB. Every check runs, and the target
-# fails if any did. SIGNOFF_FLAGS=--record writes
-# the ECO's rows of runs/signoff.csv, LP_SIGNOFF_FLAGS those of release 1.2,
-# G58_SIGNOFF_FLAGS those of the grade and BASE_SIGNOFF_FLAGS those of
+# ECO of release 1.1 on it, release 1.2's layout, the 58G grade's and the
+# metal ECO of release 1.4 on the grade's, each to GDS with its views. The
+# scan shift through the routed netlist, the four-state reset check and the
+# project's own reports run on the layouts of releases 1.1 to 1.4, and the
+# sign-off command on all five. The layouts are built first, since each
+# configuration's frozen table reads the one before it. Releases 1.0, 1.1 and
+# 1.4 then form one chain of checks and releases 1.2 and 1.3 another, and
+# make -j runs the two side by side. Each chain holds one sign-off run at a
+# time, on SIGNOFF_JOBS jobs, since five runs at once ran out of the
+# machine's 47 GB. Every check runs, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the ECO's rows of runs/signoff.csv,
+# LP_SIGNOFF_FLAGS those of release 1.2, G58_SIGNOFF_FLAGS those of the grade,
+# METAL_SIGNOFF_FLAGS those of release 1.4 and BASE_SIGNOFF_FLAGS those of
 # release 1.0.
 SIGNOFF_FLAGS ?=
 BASE_SIGNOFF_FLAGS ?=
@@ -75,12 +80,14 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff signoff-chain-1 signoff-chain-2 base-release eco-release base-signoff instance-report lp-signoff
 signoff:
 	$(MAKE) gds eco-gds lp-gds g58-gds
+	$(MAKE) metal-gds
 	$(MAKE) -k signoff-chain-1 signoff-chain-2
 
 signoff-chain-1:
 	status=0; \
 	$(MAKE) base-release || status=1; \
 	$(MAKE) eco-release || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	exit $$status
 
 signoff-chain-2:

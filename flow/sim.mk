@@ -53,6 +53,7 @@ scan-shift: sim-tool $(SCAN_NETLIST) $(SCAN_REPORT)
 # netlist in RESET_NETLISTS with the cell models.
 RESET_DIR      := $(SIM_DIR)/reset
 RESET_NETLISTS ?= $(SYN_NETLIST)
+RESET_GATE_ARGS ?=
 RESET_BENCH    := tests/reset/reset_xcheck_tb.sv
 reset_log       = $(RESET_DIR)/$(notdir $(patsubst %/,%,$(dir $(1))))_$(basename $(notdir $(1))).log
 
@@ -64,4 +65,5 @@ reset-xcheck: sim-tool $(RTL_FILES) $(RESET_NETLISTS)
 	@$(call sim_run,$(RESET_DIR)/rtl.log,reset x-check,$(SIM_DEFINE) ROB_RX_EB_DEPTH=$(EB_DEPTH) $(SIM_FILES) \
 	  $(RESET_DIR)/cells/cells.f $(MACRO_MODELS) $(RTL_FILES) $(RESET_BENCH) $(SIM_TOP) reset_xcheck_tb)
 	@$(foreach netlist,$(RESET_NETLISTS),$(call sim_run,$(call reset_log,$(netlist)),reset x-check,\
-	  $(SIM_GATES) $(SIM_FILES) $(RESET_DIR)/cells/cells.f $(MACRO_MODELS) $(netlist) $(RESET_BENCH) $(SIM_TOP) reset_xcheck_tb);)
+	  $(SIM_GATES) $(SIM_FILES) $(RESET_DIR)/cells/cells.f $(MACRO_MODELS) $(netlist) $(RESET_BENCH) $(SIM_TOP) reset_xcheck_tb \
+	  $(RESET_GATE_ARGS));)

@@ -144,6 +144,10 @@ module reset_xcheck_tb;
       "s_axi_rdata"};
 
   bit checking = 1'b0;
+
+  // A routed netlist's chains end on scan flops without a reset, so its
+  // scan_out is unknown until the first shift. +skip_scan_out leaves it out.
+  bit skip_scan_out = $test$plusargs("skip_scan_out");
   int checked [OUTPUTS] = '{default: 0};
   int unknown [OUTPUTS] = '{default: 0};
   int core_cycles = 0;
@@ -166,7 +170,9 @@ module reset_xcheck_tb;
       if (out_valid === 1'b1) begin
         sample(1, !$isunknown(out_data));
       end
-      sample(2, !$isunknown(scan_out));
+      if (!skip_scan_out) begin
+        sample(2, !$isunknown(scan_out));
+      end
     end
   end
 
@@ -312,8 +318,11 @@ module reset_xcheck_tb;
       failed++;
       $error("%0d register accesses failed", access_errors);
     end
+    if (skip_scan_out) begin
+      $display("scan_out not checked (+skip_scan_out)");
+    end
     $display("reset x-check: %0d core and %0d cfg cycles after reset, %0d outputs, %0d failed",
-             core_cycles, cfg_cycles, OUTPUTS, failed);
+             core_cycles, cfg_cycles, skip_scan_out ? OUTPUTS - 1 : OUTPUTS, failed);
     $finish;
   end
 

@@ -552,21 +552,39 @@ AOI22x1     ``rdata_n = ~((flag & select) | old)``                      B: read 
 INVx1 (0)   ``rdata = ~rdata_n``                                        B: read data bit
 ==========  ==========================================================  ==========================
 
-Each group uses 15 of its 19 cells and leaves BUFx2, XOR2x2, XNOR2x2 and the
-tie cell. The other 21 groups stay as they are, so 407 spares are left.
+The read data gate of lanes 2 and 3 sits in g19 instead, beside the read data
+flops (x = 60 to 65 um, y = 191 to 193 um), since the old read data is a path
+of one core period from the counters and CONTEXT. There the group's XOR2x2
+and XNOR2x2 serve as the OR of the old read data and the flag term, which are
+never 1 together: at a live read of 0x00C the old read data bits 11:8 are 0.
+
+==============  ===================================================  ======================
+Spare           Function                                             Lane
+==============  ===================================================  ======================
+NOR2x1 (g20)    ``read = ~(flag_n | select_n)``                      3 (A)
+XOR2x2 (g19)    ``rdata = old ^ read``                               3, in place of OR2x2
+AOI22x1 (g20)   ``read_n = ~((flag & select) | (flag & select))``    2 (B)
+XNOR2x2 (g19)   ``rdata = ~(old ^ read_n)``                          2, in place of INVx1
+==============  ===================================================  ======================
+
+Group g19 so uses 17 of its 19 cells and leaves BUFx2 and its tie cell.
+Group g20 uses 13 for the flags and its BUFx2 for a hold fix (Clock, reset
+and scan), and leaves OR2x2, INVx1 (0), XOR2x2, XNOR2x2 and its tie cell. The
+other 21 groups stay as they are, so 406 spares are left.
 
 Nets broken and made
 ~~~~~~~~~~~~~~~~~~~~
 
-The stage rewires 114 pins on 51 nets:
+The stage rewires 118 pins on 53 nets:
 
-* 30 new nets, 15 in each group.
+* 31 new nets.
 * 15 nets of release 1.3 that gain inputs: the five signals above, the four
   lock nets, four write data nets and two ``cfg_clk`` leaves. Each keeps its
   wires, and the router adds a branch on M2 to M4, except ``_22499_``, whose
   M5 wire takes it anew below M5.
 * The four old read data nets lose the flop's D pin, which the new gate
-  drives, and gain the gate's input. They are routed anew.
+  drives, and gain the gate's input. They are routed anew, as is the old D
+  net of ``ar_ready``, which now feeds the hold buffer.
 * The tie nets of g19 and g20 lose the used pins and are routed anew.
 
 Each net's new delay was estimated after review from the kit's slow-corner
@@ -626,6 +644,13 @@ Clock, reset and scan
   away). Both leaves have wire on M4 and below only. The added 20 um and two
   clock pins add about 1 ps to each leaf, and the new sinks sit within 10 ps
   of the leaves' other sinks.
+* Both leaves clock AXI capture registers, and the input budgets' reference
+  register stands on leaf 2, so a later leaf costs those registers hold from
+  the ports. On leaf 5, ``ar_ready`` loses 2.4 ps and would read 7.6 ps at
+  FF, under the grade's worst of 7.7 ps. g20's spare BUFx2 goes in front of
+  its D pin, on the path from ``s_axi_arvalid``, which has over 600 ps of
+  setup to spare. Hanging g20's flops on leaf 2 as well cost
+  ``s_axi_wstrb[1]`` 2.8 ps instead (record R09).
 * The cfg reset reaches the flags through their D logic from ``_17482_``, one
   inverter after the synchronizer, so a cfg reset clears a flag at the first
   ``cfg_clk`` edge while it is held, which the 16 ns minimum reset covers.

@@ -61,6 +61,12 @@ if {[pin_net _47812_ A] ne [pin_net {u_cfg_rst.stage[2]$_DFF_P_} QN]} {
 # data bit; style B keeps its inverse (QN is the flag) and takes the inverted
 # bit. Two styles let one group, which holds one cell of each gate kind, serve
 # two lanes.
+#
+# Lanes 2 and 3 take their read data gate from g19, beside the read data
+# flops, since the old read data is a path of one core period from the
+# counters. There the group's XOR2 and XNOR2 act as the OR of the old read
+# data and the flag: at a live read of 0x00C the old read data bits 11:8 are
+# 0, so the two inputs are never 1 together.
 set lanes {}
 foreach {lane group style} {0 g19 A 1 g19 B 3 g20 A 2 g20 B} {
   set bit [expr {8 + $lane}]
@@ -84,7 +90,9 @@ foreach {lane group style} {0 g19 A 1 g19 B 3 g20 A 2 g20 B} {
 }
 
 # CLOCK LEAVES
-# The nearest cfg_clk leaf whose wires lie on M4 and below.
+# The nearest cfg_clk leaf whose wires lie on M4 and below. Both leaves clock
+# AXI capture registers, whose hold from the input ports shrinks as the leaf
+# comes later: with g20's flops on leaf 2 as well, s_axi_wstrb[1] lost 2.8 ps.
 set clock_leaf(g19) clknet_leaf_2_cfg_clk
 set clock_leaf(g20) clknet_leaf_5_cfg_clk
 
@@ -132,11 +140,19 @@ foreach lane_row $lanes {
       ${spare}_dff_0 QN ${prefix}_n \
       ${spare}_nor2_0 A ${prefix}_n \
       ${spare}_nor2_0 B eco_${group}_read_select_n \
-      ${spare}_nor2_0 Y ${prefix}_read \
-      ${spare}_or2_0 A $read_old \
-      ${spare}_or2_0 B ${prefix}_read \
-      ${spare}_or2_0 Y ${prefix}_rdata \
-      $flop D ${prefix}_rdata
+      ${spare}_nor2_0 Y ${prefix}_read
+    if {$group eq "g19"} {
+      lappend rows \
+        ${spare}_or2_0 A $read_old \
+        ${spare}_or2_0 B ${prefix}_read \
+        ${spare}_or2_0 Y ${prefix}_rdata
+    } else {
+      lappend rows \
+        spare_g19_xor2_0 A $read_old \
+        spare_g19_xor2_0 B ${prefix}_read \
+        spare_g19_xor2_0 Y ${prefix}_rdata
+    }
+    lappend rows $flop D ${prefix}_rdata
   } else {
     lappend rows \
       ${spare}_ao32_0 A1 $prefix \
@@ -153,15 +169,36 @@ foreach lane_row $lanes {
       ${spare}_dff_1 D ${prefix}_next_n \
       ${spare}_dff_1 QN $prefix \
       ${spare}_aoi22_0 A1 $prefix \
-      ${spare}_aoi22_0 A2 eco_${group}_read_select \
-      ${spare}_aoi22_0 B1 $read_old \
-      ${spare}_aoi22_0 B2 $read_old \
-      ${spare}_aoi22_0 Y ${prefix}_rdata_n \
-      ${spare}_inv_0 A ${prefix}_rdata_n \
-      ${spare}_inv_0 Y ${prefix}_rdata \
-      $flop D ${prefix}_rdata
+      ${spare}_aoi22_0 A2 eco_${group}_read_select
+    if {$group eq "g19"} {
+      lappend rows \
+        ${spare}_aoi22_0 B1 $read_old \
+        ${spare}_aoi22_0 B2 $read_old \
+        ${spare}_aoi22_0 Y ${prefix}_rdata_n \
+        ${spare}_inv_0 A ${prefix}_rdata_n \
+        ${spare}_inv_0 Y ${prefix}_rdata
+    } else {
+      lappend rows \
+        ${spare}_aoi22_0 B1 $prefix \
+        ${spare}_aoi22_0 B2 eco_${group}_read_select \
+        ${spare}_aoi22_0 Y ${prefix}_read_n \
+        spare_g19_xnor2_0 A $read_old \
+        spare_g19_xnor2_0 B ${prefix}_read_n \
+        spare_g19_xnor2_0 Y ${prefix}_rdata
+    }
+    lappend rows $flop D ${prefix}_rdata
   }
 }
+
+# HOLD ON AR_READY
+# The two flops on leaf 5 delay the capture of s_axi_arvalid into ar_ready by
+# 2.4 ps, which left it under the grade's worst hold. g20's spare buffer goes
+# in front of its D pin, on a path with over 600 ps of setup to spare.
+set ar_ready {u_regs.ar_ready$_SDFFE_PP0P_}
+lappend rows \
+  spare_g20_buf_0 A [pin_net $ar_ready D] \
+  spare_g20_buf_0 Y eco_ar_ready_delayed \
+  $ar_ready D eco_ar_ready_delayed
 
 # REWIRING
 # Only spare cells and the read data flops' D pins change. The used spares
@@ -173,8 +210,8 @@ set out [open $change_list w]
 puts $out "instance\tmaster\tpin\told_net\tnew_net"
 foreach {inst_name pin net_name} $rows {
   set inst [find_inst $inst_name]
-  if {![string match spare_* $inst_name] && !([string match {u_regs.s_axi_rdata*} $inst_name] && $pin eq "D")} {
-    error "metal eco: $inst_name/$pin is neither a spare pin nor a read data input"
+  if {![string match spare_* $inst_name] && $pin ne "D"} {
+    error "metal eco: $inst_name/$pin is neither a spare pin nor a register's D pin"
   }
   $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]

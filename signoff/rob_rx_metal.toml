@@ -5,10 +5,14 @@ patience = 3
 # cfg_clk is core_clk divided by two at the chip's clock generator and phase aligned at the pins.
 related_clocks = [["cfg_clk", "core_clk"]]
 
+# The layout's folder. A trial of the stage is timed with -D pnr=FOLDER.
+[vars]
+pnr = "build/metal/pnr"
+
 [files]
 synth = "build/metal/syn/rob_rx.v"
-def = "build/metal/pnr/final.def"
-gds = "build/metal/pnr/final.gds"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
 
 # FROZEN LAYOUT
 # Release 1.4 is a metal-only ECO on release 1.3's routed layout. Spare cells
@@ -24,10 +28,10 @@ layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "a metal-only change on spare cells: no cell is added, removed, moved or resized, and only the change's nets are routed again, below M6"
 
 # CHANGE TARGETS
-# The plan's change rewires 114 pins on 51 nets: 30 new nets, 4 read data
-# nets that hand their flop's D pin to a spare, 2 tie nets and 15 nets of
-# release 1.3 that only gain pins. The allowance of 5 nets was set before the
-# first sign-off run.
+# The plan's change rewires 118 pins on 53 nets: 31 new nets, 5 nets that
+# hand a register's D pin to a spare, 2 tie nets and 15 nets of release 1.3
+# that only gain pins. The allowance of 5 nets was set before the sign-off
+# run of the first layout.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,7 +50,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 56
+max = 58
 
 # MODES
 [[mode]]

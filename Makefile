@@ -64,8 +64,9 @@ doc-check:
 # project's own reports run on the layouts of releases 1.1 to 1.4, and the
 # sign-off command on all five. The layouts are built first, since each
 # configuration's frozen table reads the one before it. Releases 1.0, 1.1 and
-# 1.4 then form one chain of checks and releases 1.2 and 1.3 another, and
-# make -j runs the two side by side. Each chain holds one sign-off run at a
+# 1.2 then form one chain of checks and releases 1.3 and 1.4 another, since
+# release 1.4's reports read release 1.3's sign-off run, and make -j runs the
+# two side by side. Each chain holds one sign-off run at a
 # time, on SIGNOFF_JOBS jobs, since five runs at once ran out of the
 # machine's 47 GB. Every check runs, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the ECO's rows of runs/signoff.csv,
@@ -87,13 +88,13 @@ signoff-chain-1:
 	status=0; \
 	$(MAKE) base-release || status=1; \
 	$(MAKE) eco-release || status=1; \
-	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 signoff-chain-2:
 	status=0; \
-	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) g58-signoff || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	exit $$status
 
 # Release 1.0 and its path excerpts.

@@ -633,3 +633,113 @@ Lesser notes that were taken: the deskew bound's margin holds at the grade
 (14.08 ns under the scaled 14.66 ns), each group's tie cell drives 45 pins,
 and a metal-only fix does not rebuild the tree, so the reason for leaving the
 spare flops unmarked matters only if the tree is built again.
+
+Review of release 1.4
+=====================
+
+Release 1.4 builds sticky LOCK_LOST bits from release 1.3's spare cells in
+the metal layers (plan, Release 1.4 metal ECO). Before the layout stage was
+committed, the plan's section and the interface notes went to one reviewer
+with the requirements and the plan. The reviewer checked both spare styles
+against the RTL's next state and read data over all 512 input combinations
+with a script of their own, and recomputed the delays from the kit's
+slow-corner Liberty and the platform's wire values. The plan had by then been
+written from a first trial of the stage in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 16 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - The old read data of bits 11:8 is a path of one core period from
+       the counters and CONTEXT, not of one ``cfg_clk`` period. The detour
+       to g20 and back with two gates was estimated at 80 to 250 ps, not
+       the plan's 40 to 60, which could leave the read of bit 10 or 11
+       short.
+     - high
+     - Lanes 2 and 3 read through g19's XOR2 and XNOR2, beside the read
+       data flops, as the OR of two terms that are never 1 together.
+     - sign-off setup at SS on ``s_axi_rdata[11:8]``; ``make
+       metal-touched``
+     - Fixed in the third layout. The first lost 207 ps on bit 10
+       (353.7 to 146.8 ps); the third reads as release 1.3 (R09).
+   * - M2
+     - The added delay of the tapped nets was about ten times the plan's
+       figure, and the pin table gave the lock nets two inputs and the old
+       read data nets one.
+     - medium
+     - The plan gives each net's path class and a delay from the
+       Liberty slopes, with the pin counts corrected.
+     - ``make metal-touched`` (every net of the change, before and after,
+       func and shift, SS and FF)
+     - Fixed. R09 gives the measured changes, all on paths of 1,724 ps
+       with over 600 ps left.
+   * - M3
+     - The AO32x1's third input was not named. Left on the tie cell, it
+       would clear the flag after any write with bit 9 or 10 set.
+     - medium
+     - The plan names it (``clear_n``), and the stage fails when a used
+       spare keeps an input on its tie net.
+     - ``make metal-check-layout`` (used spares wired); sign-off's
+       equivalence
+     - Fixed.
+   * - M4
+     - The interface notes said a lock loss between two reads is never
+       missed, but a loss between a read and the clear that follows it is
+       cleared with it.
+     - medium
+     - The notes state the guarantee from the clear on, and that firmware
+       clears first and then polls.
+     - reading of the interface notes
+     - Fixed in the notes. No bench case reads then clears across a loss.
+   * - M5
+     - The plan took the flow's hold gap as 3.4 ps, where R08 gives up to
+       3.66 ps.
+     - low
+     - The change's endpoints are judged on sign-off's timer only.
+     - ``make metal-touched``, hold at FF under 8 ps listed
+     - Fixed. No endpoint of the change reads under 8 ps (R09).
+   * - M6
+     - ``_22499_`` need not be laid anew if it is tapped below M5, which
+       would keep V4 and M5 and leave seven masks.
+     - low
+     - Tried in a second routing pass that kept the net's wires: the
+       router tapped its M5 wire with a new VIA45, so V4 and M5 still
+       change.
+     - sign-off's frozen table (M6 to M9 and V5 to V8 held)
+     - Open. Nine masks change (R09).
+   * - M7
+     - Random vectors meet a twelve-bit decode once in 4,096, so a decode
+       of another address could pass for 0x00C.
+     - low
+     - The address registers were drawn near 0x00C, and sign-off's
+       equivalence proves every net.
+     - sign-off's equivalence check
+     - Fixed in the method. No check ahead of routing was added.
+   * - M8
+     - A stuck-at pattern set of release 1.3 would see the flags in
+       ``s_axi_rdata[11:8]`` and mismatch.
+     - low
+     - The project delivers no pattern set, only the chains and their
+       shift test. The integration notes say so.
+     - integration notes, Release 1.4
+     - Fixed in the notes.
+   * - M9
+     - "A cycle in which the lane is locked" is ambiguous, since the bit
+       follows the synchronized lock up to three cycles late.
+     - low
+     - The notes say "a cycle in which LANE_STATUS reads the lane locked"
+       and that a write in the first cycles after the lock returns leaves
+       the bit set.
+     - reading of the interface notes
+     - Fixed in the notes. No bench case writes in those cycles.
+
+Lesser notes that were taken: no tapped net reaches a port; the kit has no
+antenna rules, so the long new wires need no diode; sign-off's equivalence
+pairs the style B flops, which hold the inverse, by itself.

@@ -207,7 +207,7 @@ def check_outline(report, design, shape):
                                                    f"{DIE_CORNERS}"))
 
 
-def cell_areas(design, cells, with_taps):
+def cell_areas(design, cells, with_taps, without_fill=False):
     area = 0.0
     for name, component in design["components"].items():
         cell = cells.get(component["master"])
@@ -215,17 +215,20 @@ def cell_areas(design, cells, with_taps):
             raise CheckError(f"{name}: master {component['master']} not in the LEF")
         if cell["class"] == "CORE WELLTAP" and not with_taps:
             continue
+        if cell["class"] == "CORE SPACER" and without_fill:
+            continue
         area += cell["width"] * cell["height"]
     return area
 
 
-def check_utilization(report, floorplan, placed, cells, shape):
+def check_utilization(report, floorplan, placed, cells, shape, filled=False):
     synthesized = 100.0 * cell_areas(floorplan, cells, False) / shape["core_area"]
     report.check("utilization at floorplan", synthesized <= UTILIZATION_CEILING,
                  f"{synthesized:.1f} % of the core L (target {FLOORPLAN_UTILIZATION}, at most {UTILIZATION_CEILING})")
-    final = 100.0 * cell_areas(placed, cells, True) / shape["core_area"]
+    final = 100.0 * cell_areas(placed, cells, True, filled) / shape["core_area"]
     report.check("utilization after placement", final <= PLACED_UTILIZATION_MAX,
-                 f"{final:.1f} % of the core L with taps and repair (at most {PLACED_UTILIZATION_MAX})")
+                 f"{final:.1f} % of the core L with taps and repair (at most {PLACED_UTILIZATION_MAX})"
+                 + (", fill and decap cells left out" if filled else ""))
 
 
 def check_keepouts(report, design, cells, shape):
@@ -549,7 +552,8 @@ def check_scan(report, design, cells, plan, spares=frozenset()):
 # SPARE CELLS
 # A spare cell is named PREFIX gNN_KIND_INDEX and belongs to group NN. Its
 # inputs are tied to a tie cell of its own group and its outputs drive
-# nothing, so a metal fix can take it up later.
+# nothing, so a metal fix can take it up later. After a metal fix, a spare
+# with an input off its group's tie net or with a net on its output is used.
 def read_spare_kinds(text):
     kinds = {}
     for item in text.split(","):
@@ -575,7 +579,61 @@ def spare_groups(design, prefix):
     return groups, strays
 
 
-def check_spares(report, design, cells, prefix, kinds, group_count, reach, spread):
+def used_spares(netlist, spares, masters, cells):
+    tie_nets = defaultdict(set)
+    for name, group in spares.items():
+        if TIE.match(masters[name]):
+            for pin, direction in cells[masters[name]]["pins"].items():
+                net = netlist.pin_net.get((name, pin))
+                if direction == "OUTPUT" and net is not None:
+                    tie_nets[group].add(net)
+    used = set()
+    for name, group in spares.items():
+        for pin, direction in cells[masters[name]]["pins"].items():
+            net = netlist.pin_net.get((name, pin))
+            if pin in ("VDD", "VSS") or net is None:
+                continue
+            if TIE.match(masters[name]):
+                if any(inst not in spares or spares[inst] != group for inst, _ in netlist.loads.get(net, [])):
+                    used.add(name)
+            elif direction == "OUTPUT" or net not in tie_nets[group]:
+                used.add(name)
+    return used, set().union(*tie_nets.values())
+
+
+def check_used_spares(report, netlist, spares, masters, cells, used, tie_nets):
+    by_group = defaultdict(int)
+    by_kind = defaultdict(int)
+    for name in used:
+        by_group[spares[name]] += 1
+        by_kind[masters[name]] += 1
+    groups = ", ".join(f"g{group} {count}" for group, count in sorted(by_group.items()))
+    kinds = ", ".join(f"{master} {count}" for master, count in sorted(by_kind.items()))
+    report.check("spares used", True, f"{len(used)} of {len(spares)} spares, by group {groups or 'none'}; "
+                 f"by kind {kinds or 'none'}")
+
+    # Whole cells only: every input on driven logic and the output loaded
+    half = []
+    for name in sorted(used):
+        master = masters[name]
+        for pin, direction in cells[master]["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = netlist.pin_net.get((name, pin))
+            if direction == "INPUT":
+                if net is None or net in tie_nets or net not in netlist.driver:
+                    half.append(f"{name}/{pin} on {net or 'no net'}")
+            elif direction == "OUTPUT" and (net is None or not netlist.loads.get(net)):
+                half.append(f"{name}/{pin} drives nothing")
+        if FLOP.match(master):
+            source = netlist.source(name, "CLK", True)
+            if not source or source[0] != "PIN" or source[1] not in CLOCK_PORTS:
+                half.append(f"{name}/CLK reaches no clock port")
+    report.check("used spares wired", not half, f"{len(half)} pins of used spares on a tie net, open or unloaded "
+                 f"{half[:3]}")
+
+
+def check_spares(report, design, cells, prefix, kinds, group_count, reach, spread, allow_used=False):
     groups, strays = spare_groups(design, prefix)
     spares = {name: group for group, names in groups.items() for name in names}
     masters = {name: design["components"][name]["master"] for name in spares}
@@ -602,8 +660,14 @@ def check_spares(report, design, cells, prefix, kinds, group_count, reach, sprea
 
     # Inputs on the group's tie, outputs open
     netlist = Netlist(design, cells)
+    used = set()
+    if allow_used:
+        used, tie_nets = used_spares(netlist, spares, masters, cells)
+        check_used_spares(report, netlist, spares, masters, cells, used, tie_nets)
     untied, loaded = [], []
     for name, group in sorted(spares.items()):
+        if name in used:
+            continue
         master = masters[name]
         for pin, direction in cells[master]["pins"].items():
             if pin in ("VDD", "VSS"):
@@ -621,9 +685,10 @@ def check_spares(report, design, cells, prefix, kinds, group_count, reach, sprea
                              if inst not in spares or spares[inst] != group]
                 if loads:
                     loaded.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
+    unused = f" of the {len(spares) - len(used)} unused spares" if allow_used else ""
     report.check("spare inputs tied", not untied,
-                 f"{len(untied)} inputs not on a tie cell of their group {untied[:3]}")
-    report.check("spare outputs open", not loaded, f"{len(loaded)} outputs with a load {loaded[:3]}")
+                 f"{len(untied)} inputs{unused} not on a tie cell of their group {untied[:3]}")
+    report.check("spare outputs open", not loaded, f"{len(loaded)} outputs{unused} with a load {loaded[:3]}")
 
     # Clear of the macros and their halos
     halos = []
@@ -716,7 +781,13 @@ def main():
                         help="largest distance from a spare to its group's centre")
     parser.add_argument("--spare-kinds", metavar="MASTER:COUNT,...", help="content of every spare group")
     parser.add_argument("--spare-groups", type=int, metavar="N", help="number of spare groups")
+    parser.add_argument("--spares-used", action="store_true",
+                        help="spares wired by a metal fix are reported and must be wired whole, not tied and open")
+    parser.add_argument("--filled", action="store_true",
+                        help="the placed DEF holds fill and decap cells, which the placed utilization leaves out")
     args = parser.parse_args()
+    if args.spares_used and args.spares is None:
+        parser.error("--spares-used needs --spares")
     spare_options = (args.spare_distance, args.spare_spread, args.spare_kinds, args.spare_groups)
     if args.spares is None and any(option is not None for option in spare_options):
         parser.error("the spare options need --spares")
@@ -732,7 +803,7 @@ def main():
         placed = read_def(args.placed)
         shape = outline(placed)
         check_outline(report, placed, shape)
-        check_utilization(report, floorplan, placed, cells, shape)
+        check_utilization(report, floorplan, placed, cells, shape, args.filled)
         check_keepouts(report, placed, cells, shape)
         channel = check_macros(report, placed, cells)
         if channel is None:
@@ -741,7 +812,7 @@ def main():
         spares = frozenset()
         if args.spares is not None:
             spares = check_spares(report, placed, cells, args.spares, read_spare_kinds(args.spare_kinds),
-                                  args.spare_groups, args.spare_distance, args.spare_spread)
+                                  args.spare_groups, args.spare_distance, args.spare_spread, args.spares_used)
         check_scan(report, placed, cells, read_scan_plan(args.sdc), spares)
         check_layers(report, placed, args.flow)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:

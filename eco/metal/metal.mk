@@ -31,13 +31,17 @@ $(METAL_SRC)/applied: $(METAL_SRC)/sums
 metal-sources: $(METAL_SRC)/applied
 
 # RESYNTHESIS
-# The grade's synthesis script and flow constraints on the patched copy. The
-# layout keeps release 1.3's cells, so this netlist is the reference of the
-# equivalence check only.
+# The grade's synthesis script and flow constraints on the patched copy, built
+# like release 1.3's netlist from that run's choices, so that sign-off can
+# prove the layout against it. The layout keeps release 1.3's cells, so this
+# netlist is the reference of the equivalence check only.
 METAL_INNER_FLAGS := ECO_INNER=1 LP_INNER=1 G58_INNER=1 METAL_INNER=1 SYN_SDC=$(G58_SDC)
+METAL_LIKE        := $(G58_SYN_DIR)/reports/choices.txt
 
-metal-synth: $(METAL_SRC)/applied
-	$(MAKE) synth SYN_DIR=$(METAL_SYN_DIR) RTL_FILES="$(METAL_RTL)" $(METAL_INNER_FLAGS)
+metal-synth: $(METAL_SRC)/applied $(G58_NETLIST)
+	test -s $(METAL_LIKE)
+	$(MAKE) synth SYN_DIR=$(METAL_SYN_DIR) RTL_FILES="$(METAL_RTL)" SYN_LIKE=$(METAL_LIKE) $(METAL_INNER_FLAGS) \
+	  -o $(METAL_LIKE)
 
 ifeq ($(METAL_INNER),)
 $(METAL_NETLIST): metal-synth

@@ -43,7 +43,13 @@ read_rtl -top $top -parameter EB_DEPTH=$eb_depth {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# SYN_LIKE names an earlier run's choices, for a resynthesis that is to be proved against that run's
+# netlist or layout. Every release's own synthesis runs without it.
+set like {}
+if {[info exists ::env(SYN_LIKE)] && $::env(SYN_LIKE) ne ""} {
+  set like [list -like $::env(SYN_LIKE)]
+}
+synthesize -stages $out_dir/stages {*}$like
 
 # NETLIST
 write_netlist $out_dir/$top.v
@@ -55,6 +61,7 @@ report_design_area > $out_dir/reports/area.rpt
 report_check_types > $out_dir/reports/electrical.rpt
 report_self_check > $out_dir/reports/self_check.rpt
 report_estimate > $out_dir/reports/estimate.rpt
+report_choices > $out_dir/reports/choices.txt
 
 # Worst register endpoint of each clock, by the same estimate.
 set clock_report $out_dir/reports/clocks.rpt

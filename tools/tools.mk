@@ -36,10 +36,15 @@ $(SYN_DIR)/parameters: FORCE
 .PHONY: FORCE
 FORCE:
 
-$(SYN_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/common.sdc $(SYN_SDC) design.json $(SYN_DIR)/parameters
+# SYN_LIKE names an earlier run's choices (reports/choices.txt) for a resynthesis that must be proved
+# against that run's netlist or layout.
+SYN_LIKE ?=
+
+$(SYN_NETLIST): $(RTL_FILES) tools/synth.tcl constraints/common.sdc $(SYN_SDC) design.json $(SYN_DIR)/parameters \
+  $(SYN_LIKE)
 	rm -rf $(SYN_DIR)/stages $(SYN_DIR)/reports
 	mkdir -p $(SYN_DIR)/reports
-	SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_RTL="$(RTL_FILES)" SYN_SDC=$(SYN_SDC) \
+	SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_RTL="$(RTL_FILES)" SYN_SDC=$(SYN_SDC) SYN_LIKE=$(SYN_LIKE) \
 	EB_DEPTH=$(EB_DEPTH) SYN_THREADS=$(SYN_THREADS) \
 	$(SYNTH) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(SYN_DIR)/synth.log || true

@@ -67,3 +67,20 @@ rob_rx_lp,setup_slack_ns,0.062064
 rob_rx_lp,synth_cells,42985
 rob_rx_lp,timed_endpoints,55358
 rob_rx_lp,wire_length_um,556716
+rob_rx_metal,bench_cycles,14579
+rob_rx_metal,bench_drain_pkts_per_kcycle,996.1
+rob_rx_metal,bench_release_latency_cycles,6
+rob_rx_metal,bench_sustained_pkts_per_kcycle,303
+rob_rx_metal,cell_area_um2,8827.93
+rob_rx_metal,core_area_um2,48802.6
+rob_rx_metal,die_area_um2,49761.7
+rob_rx_metal,excepted_endpoints,5448
+rob_rx_metal,exceptions,14
+rob_rx_metal,hold_slack_ns,0.007657
+rob_rx_metal,max_delays_ns,0.6
+rob_rx_metal,period_ns,0.862068
+rob_rx_metal,power_mw,55.6331
+rob_rx_metal,setup_slack_ns,0.052517
+rob_rx_metal,synth_cells,42924
+rob_rx_metal,timed_endpoints,55366
+rob_rx_metal,wire_length_um,557882

@@ -132,7 +132,7 @@ cmp -s $(METAL_DIR)/layout.sha $(1)/layout.sha || { rm -rf $(1); mkdir -p $(1); 
 endef
 
 .PHONY: metal-scan-shift metal-reset-xcheck metal-own-reports metal-views metal-instance-report \
-  metal-power-report metal-path-report metal-classes metal-picture metal-signoff
+  metal-power-report metal-path-report metal-classes metal-signoff
 
 metal-scan-shift: $(METAL_PNR_DIR)/final.odb
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_PNR_DIR)/final.v SCAN_REPORT=$(G58_PNR_DIR)/scan_chains.rpt \
@@ -178,14 +178,6 @@ metal-path-report:
 metal-classes:
 	$(MAKE) g58-classes G58_TIMING_RUN=build/signoff/$(TOP)_metal G58_CLASS_DEF=$(METAL_PNR_DIR)/final.def \
 	  G58_CLASS_DIR=$(METAL_REPORT_DIR)/classes
-
-# README PICTURE OF THE ECO'S LAYOUT
-# As the grade's picture, with the used spares of the change marked.
-metal-picture: $(METAL_PNR_DIR)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(METAL_PNR_DIR)/final.def \
-	  PICTURE_PNG=doc/layout_metal.png PICTURE_RESOLUTION=0.27 PICTURE_SPARES=spare_ \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(METAL_PNR_DIR)/readme_picture.log 2>&1 \
-	  || { tail -20 $(METAL_PNR_DIR)/readme_picture.log; exit 1; }
 
 # SIGN-OFF OF THE ECO
 # The ECO alone, with the own checks on its layout. METAL_SIGNOFF_FLAGS=--record

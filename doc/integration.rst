@@ -93,6 +93,43 @@ What did not change: ports, pins, pin order, outline, macro places, the
 power grid, the port budgets, the exceptions with their written reasons, and
 the rules by which the port budgets are written.
 
+Release 1.4 on the 58G grade
+============================
+
+Release 1.4 is the 58G grade with four sticky LOCK_LOST bits, made as a
+change in the metal layers of release 1.3's routed layout (rob_rx plan,
+Release 1.4 metal ECO; record R09). Ports, pins, outline, cells, clocks,
+budgets and latency are those of release 1.3. Its views are made by ``make
+metal-views`` in ``build/metal/views`` and replace the grade's one for one.
+Release 1.4 is not signed off: sign-off's equivalence check of its netlist
+against the resynthesized RTL leaves registers undecided (R09), though every
+other check passes.
+
+* Registers. OVERFLOW (0x00C) gains LOCK_LOST[11:8], RW1C, one bit per lane,
+  cleared under ``s_axi_wstrb[1]``. A bit is set in every ``cfg_clk`` cycle
+  in which LANE_STATUS reads its lane unlocked and stays set until a write of
+  1 acts while the lane reads locked. Firmware clears a bit and then polls
+  it, since a loss that ends between a read and the next clear is cleared
+  with it. A cfg reset clears the bits and a core reset does not. Writes of
+  OVERFLOW[3:0] under ``s_axi_wstrb[0]`` are unchanged, and a write with
+  both strobes clears both fields. Releases 1.0 to 1.3 read 0 in these bits.
+* Masks. M1, V1, M2, V2, M3, V3, M4, V4 and M5 change. M6 to M9, V5 to V8 and
+  every base layer are those of release 1.3, which sign-off's frozen table
+  holds. The change's wires run on M2 to M4; M5 and V4 change only where one
+  net of release 1.3 lost its via stack to M5.
+* Timing. Setup is +52.5 ps at SS and hold +7.7 ps at FF, as in release 1.3.
+  ``s_axi_rvalid`` keeps 447.5 ps at SS against its budget (80 ps less than
+  release 1.3, R09), and ``cfg_clk`` has 164 sinks, with 317.2 ps of
+  insertion and 9.1 ps of skew at SS.
+* Spares left. 406 of 437: groups g19 and g20 keep BUFx2, XOR2x2 and
+  XNOR2x2 (g19 only BUFx2) with their tie cells, and the other 21 groups are
+  whole. ``make metal-change-list`` lists them by group and kind.
+* Test. The four flags are outside the scan chains, and 222 stuck-at faults
+  on the 30 spares that build them are lost to the scan test. The project delivers the
+  chains and their shift test, not a pattern set; a pattern set made for
+  release 1.3 would see the flags in ``s_axi_rdata[11:8]`` and must be made
+  again from release 1.4's netlist.
+
 Changes in release 1.2
 ======================
 

@@ -659,7 +659,8 @@ Clock, reset and scan
   The flags are so neither set nor read by shift. Their update gates are
   lost to the stuck-at scan test, and the read gates are observed at
   ``s_axi_rdata[11:8]`` only with a known flag, so we count them as lost
-  too: the 110 pins of the 30 used spares, or 220 stuck-at faults. The chains and their length are release 1.3's, and the shift
+  too: the 111 pins of the 30 spares that build the flags, or 222 stuck-at
+  faults. The spare buffer in front of ``ar_ready`` is on a scanned path. The chains and their length are release 1.3's, and the shift
   test runs on the ECO's netlist.
 
 Layers and masks

@@ -32,4 +32,10 @@ r08 trial, 8 ps hold aim, no spares     none     timing only   +10.9    0      +
 r08 attempt 1, periods rounded up       e4f72fb  stopped       n/a      n/a    n/a    0         n/a    n/a
 r08 attempt 2, working build            d211998  sign-off      +52.5    0      +7.7   0         0      8,828
 r08 make signoff, clean checkout        4222f5a  sign-off      +52.5    0      +7.7   0         0      8,828
+r09 layout 1, reads in each group       5688bc7  sign-off (a)  +52.5    0      +7.6   0         0      8,828
+r09 layout 2, g20's flops on leaf 2     none     timing only   +52.5    0      +6.3   0         n/a    8,828
+r09 layout 3, working build             8abeb72  sign-off      +52.5    0      +7.7   0         0      8,828
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
+
+(a) Every check but the equivalence check, which was stopped when layout 3
+replaced the layout.

@@ -1,0 +1,156 @@
+R09 metal ECO on the 58G grade (release 1.4)
+============================================
+
+The chip's firmware asked for a sticky lock-lost bit per lane. Release 1.4
+adds LOCK_LOST[11:8] to OVERFLOW (rob_rx interface notes, Status) as a
+metal-only change on release 1.3's routed layout, built from its spare cells
+(rob_rx plan, Release 1.4 metal ECO). Release 1.2 has no spares and is not
+changed.
+
+The test first
+--------------
+
+The bench patch ``eco/metal/tb.patch`` checks the bits in the resets and
+overflow runs, which already lose and regain lock, and brings a sweep of the
+window command over every slot of every context into the window run. It
+removes or loosens no check. ``make metal-lock-lost-base`` runs those two
+runs of the patched bench on release 1.3's RTL, which reads OVERFLOW[11:8] as
+0. Both fail with the check's own lines (``build/metal/release_1.3``)::
+
+  resets: 10 failures, 8 of them LOCK_LOST
+        1 resets: LOCK_LOST 0000, expected 1111: lanes hunting after the first reset
+        1 resets: LOCK_LOST 0000, expected 1111: write while the lanes hunt
+        1 resets: LOCK_LOST 0000, expected 1110: lane 0 cleared
+        1 resets: LOCK_LOST 0000, expected 0100: lock loss of lane 2 over before the read
+  overflow: 19 failures, 2 of them LOCK_LOST
+        1 overflow: LOCK_LOST 0000, expected 1111: write with strobe 0 alone
+
+The other failures are whole-word reads of OVERFLOW, which expect the new
+bits. The target was seen to fail on the patched RTL, where the runs pass.
+On the patched RTL every run of the bench list passes, and sign-off's
+gate-level check passes on the resynthesized and the ECO's netlists (24 of
+24 items).
+
+The bench list took 27.7 s before the patch and 29.0 s after it, run by run
+in Verilator, against the bench's 40 s. The window sweep added 8 us of
+simulated time to the window run.
+
+Mutants
+-------
+
+Fourteen mutants of the change (``eco/metal/mutants``) run against the
+resets and overflow runs (``make metal-mutants``). Thirteen are caught, each
+on a LOCK_LOST line of the resets run. ``clear-wins``, where a clear beats
+the set, survives. It differs from the RTL only for a clearing write in the
+last cycle in which the synchronized lock is still 0, and seen at the ports
+it is the RTL with the lock returning one cycle later. The lock returns at a
+lane clock edge whose phase to ``cfg_clk`` the bench does not control, and a
+LANE_STATUS read samples at least four cycles from any write, so no trial
+tells the two apart. A test that steps the lane clock around the return was
+outlined but not written. The survivor is listed.
+
+Sign-off's mutants of the whole design at 58G, in the function checks of
+``rob_rx_metal``: the bench list catches 26 of 30 (86.7 %), where release 1.3
+caught 25, since the window run now catches mutant 17 (bit 7 of context 23 in
+the held bitmap). The control mutants are caught 18 of 20. Coverage is 651 of
+651 lines and 272 of 274 branches.
+
+Layout
+------
+
+``flow/metal_connect.tcl`` rewires spare pins on release 1.3's routed
+database and writes the net lists. Every other net is then written as
+special wiring (``scripts/held_wire_def.py``, in OpenROAD), which the router
+does not touch, and ``scripts/compare_held_wires.py`` fails the stage unless
+the held wires equal the start's box for box (2,462,438 boxes on 51,675
+nets). The router routes the change's nets on M2 to M4 in that scratch
+database (``flow/metal_route.tcl``, 0 violations), and
+``scripts/splice_routes.py`` copies only their entries into release 1.3's
+DEF. The stage takes about 80 s.
+
+Three layouts were built, each with sign-off's timing (``--only timing``,
+``-D pnr=...``). Slack in ps, worst at SS and FF:
+
+========================================  ===========  ==========  ========================  ===============
+Layout                                    Setup (SS)   Hold (FF)   ``s_axi_rdata[10]`` read  Worst hold cause
+========================================  ===========  ==========  ========================  ===============
+release 1.3                               +52.5        +7.7        +353.7                    store write data
+1: read gates in each lane's group,       +52.5        +7.6        +146.8 (-206.9)           ``ar_ready`` from
+g20's flops on leaf 5                                                                        ``s_axi_arvalid``
+2: lanes 2 and 3 read in g19, all four    +52.5        +6.3        +267.4                    ``write_strobe[1]``
+flops on leaf 2                                                                              from the port
+3: lanes 2 and 3 read in g19, g20's       +52.5        +7.7        +267.4                    store write data
+flops on leaf 5, spare buffer at
+``ar_ready``
+========================================  ===========  ==========  ========================  ===============
+
+* Layout 1 followed the plan as first written. The old read data of lanes 2
+  and 3 went to g20 and back, 32 um from the read data flops, and lost up to
+  207 ps on a path of one core period, as the review had warned (M1). The
+  two flops on leaf 5 made that leaf later and cost ``ar_ready`` 2.4 ps of
+  hold from ``s_axi_arvalid``, whose budget refers to a register of leaf 2,
+  to 7.6 ps.
+* Layout 2 moved lanes 2 and 3's read gates to g19's XOR2 and XNOR2 (the old
+  read data and the flag term are never 1 together) and put g20's flops on
+  leaf 2. The read came back, but leaf 2 carries the AXI capture registers
+  and the input budgets' reference register, and ``s_axi_wstrb[1]`` fell to
+  6.3 ps.
+* Layout 3 keeps layout 2's read gates, puts g20's flops back on leaf 5 and
+  puts g20's spare BUFx2 in front of ``ar_ready``'s D pin, whose path from
+  the port has over 500 ps of setup (501.4 ps after). It is the layout of
+  release 1.4.
+
+Timing by class
+---------------
+
+Release 1.3's sign-off run against layout 3's timing run, with
+``flow/reports/slack_classes.tcl`` in OpenROAD on each run's parasitics
+(``build/metal/reports/classes``). Worst slack in ps, before and after:
+
+=============  ==================  =================  ==================  =================
+Class          func setup SS       func hold FF       shift setup SS      shift hold FF
+=============  ==================  =================  ==================  =================
+``core_clk``   +52.5, +52.5        +7.7, +7.7         +240.7, +240.7      +7.7, +7.7
+``cfg_clk``    +185.4, +187.1      +12.3, +13.2       +421.7, +421.7      +12.3, +13.2
+lanes          +168.6, +168.6      +9.7, +9.7         +427.7, +427.7      +9.7, +9.7
+``s_axi`` in   +382.1, +381.4      +9.1, +9.3         +178.6, +178.6      idle
+``s_axi`` out  +527.7, +447.5      +48.2, +47.9       +281.4, +200.6      idle
+``out_*``      +92.4, +92.4        +45.4, +45.7       +332.7, +332.7      idle
+``scan_in``    +94.9, +93.9        idle               +2,937.3, +2,936.4  +13.5, +13.5
+=============  ==================  =================  ==================  =================
+
+The lanes, ``rx_data`` and ``out_ready`` are unchanged. ``s_axi`` out lost
+80 ps on ``s_axi_rvalid``, whose reset term starts at ``_17482_``, the reset
+net that the flags load with six inputs and 70 um. The plan estimated 35 ps.
+It keeps 447.5 ps in func and 200.6 ps in shift.
+
+The 53 nets of the change, before and after (``make metal-touched``,
+``build/metal/reports/touched.rst``): every touched net's worst path is a
+``cfg_clk`` path with 254 ps or more at SS. The old read data nets lost 76 to
+109 ps (``s_axi_rdata[8]`` to ``[11]``, 254 to 284 ps left), the tapped
+signals 28 to 203 ps on paths of 1,724 ps. Hold at FF over the 444 endpoints
+that the change touches is 9.3 ps at worst, so none is under 8 ps.
+``cfg_clk`` has 164 sinks. Its insertion rose from 310.7 to 317.2 ps at SS and
+its skew from 2.8 to 9.1 ps.
+
+Layers and masks
+----------------
+
+The change rewires 118 pins of 36 cells (31 spares and the D pins of
+``s_axi_rdata[11:8]`` and ``ar_ready``) and changes 53 nets. No cell is added,
+removed, moved or resized. New wire: M2 +143.8 um, M3 +392.1 um, M4 +410.9 um;
+``_22499_``, the read decode of 0x00C, lost 12.9 um of M5 and its two VIA45,
+since the router lays a net anew when its wire lies above the top layer it
+is given. New pins take VIA12, whose enclosure is M1. The ECO changes M1, V1,
+M2, V2, M3, V3, M4, V4 and M5, nine masks. A second routing pass that kept
+``_22499_``'s wires tapped its M5 wire with a new VIA45, so V4 and M5 change
+either way (review M6). M6 to M9 and V5 to V8 are unchanged, which sign-off's
+frozen table holds.
+
+Spares used and left
+--------------------
+
+Group g19 uses 17 of its 19 cells and keeps BUFx2 and its tie cell. Group
+g20 uses 14 and keeps OR2x2, one INVx1, XOR2x2, XNOR2x2 and its tie cell.
+The other 21 groups are untouched: 406 of 437 spares are left
+(``build/metal/reports/change_list.rst``).

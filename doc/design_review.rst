@@ -668,7 +668,8 @@ written from a first trial of the stage in a scratch folder.
      - sign-off setup at SS on ``s_axi_rdata[11:8]``; ``make
        metal-touched``
      - Fixed in the third layout. The first lost 207 ps on bit 10
-       (353.7 to 146.8 ps); the third reads as release 1.3 (R09).
+       (353.7 to 146.8 ps); the third keeps 267.4 ps there, and the block's
+       worst setup is release 1.3's (R09).
    * - M2
      - The added delay of the tapped nets was about ten times the plan's
        figure, and the pin table gave the lock nets two inputs and the old
@@ -678,8 +679,10 @@ written from a first trial of the stage in a scratch folder.
        Liberty slopes, with the pin counts corrected.
      - ``make metal-touched`` (every net of the change, before and after,
        func and shift, SS and FF)
-     - Fixed. R09 gives the measured changes, all on paths of 1,724 ps
-       with over 600 ps left.
+     - Fixed. R09 gives the measured changes: the tapped signals lost 28
+       to 203 ps and keep 447 ps or more, ``s_axi_rvalid`` among them at
+       -80 ps where the plan said 35, and the old read data nets lost 76 to
+       109 ps and keep 254 ps.
    * - M3
      - The AO32x1's third input was not named. Left on the tie cell, it
        would clear the flag after any write with bit 9 or 10 set.
@@ -740,6 +743,8 @@ written from a first trial of the stage in a scratch folder.
      - reading of the interface notes
      - Fixed in the notes. No bench case writes in those cycles.
 
-Lesser notes that were taken: no tapped net reaches a port; the kit has no
+Lesser notes that were taken: of the tapped nets only the reset net reaches a
+port, ``s_axi_rvalid`` through its reset mask (M2); the kit has no
 antenna rules, so the long new wires need no diode; sign-off's equivalence
-pairs the style B flops, which hold the inverse, by itself.
+check paired the flags' flops, the style B ones holding the inverse, with the
+RTL's registers, and left undecided only registers outside the change (R09).

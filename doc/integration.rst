@@ -119,8 +119,8 @@ other check passes.
   net of release 1.3 lost its via stack to M5.
 * Timing. Setup is +52.5 ps at SS and hold +7.7 ps at FF, as in release 1.3.
   ``s_axi_rvalid`` keeps 447.5 ps at SS against its budget (80 ps less than
-  release 1.3, R09), and ``cfg_clk`` has 164 sinks, with 317.2 ps of
-  insertion and 9.1 ps of skew at SS.
+  release 1.3, R09), and ``cfg_clk`` has 164 sinks, with 317.0 ps of
+  insertion and 6.5 ps of skew at SS (clock trees report).
 * Spares left. 406 of 437: groups g19 and g20 keep BUFx2, XOR2x2 and
   XNOR2x2 (g19 only BUFx2) with their tie cells, and the other 21 groups are
   whole. ``make metal-change-list`` lists them by group and kind.

@@ -130,8 +130,9 @@ The 53 nets of the change, before and after (``make metal-touched``,
 109 ps (``s_axi_rdata[8]`` to ``[11]``, 254 to 284 ps left), the tapped
 signals 28 to 203 ps on paths of 1,724 ps. Hold at FF over the 444 endpoints
 that the change touches is 9.3 ps at worst, so none is under 8 ps.
-``cfg_clk`` has 164 sinks. Its insertion rose from 310.7 to 317.2 ps at SS and
-its skew from 2.8 to 9.1 ps.
+``cfg_clk`` has 164 sinks. On sign-off's parasitics its insertion rose from
+310.7 to 313.4 ps at SS and its skew from 2.8 to 5.4 ps. The own clock tree
+report reads 317.0 and 6.5 ps.
 
 Layers and masks
 ----------------
@@ -154,3 +155,60 @@ Group g19 uses 17 of its 19 cells and keeps BUFx2 and its tie cell. Group
 g20 uses 14 and keeps OR2x2, one INVx1, XOR2x2, XNOR2x2 and its tie cell.
 The other 21 groups are untouched: 406 of 437 spares are left
 (``build/metal/reports/change_list.rst``).
+
+Sign-off
+--------
+
+``signoff run signoff/rob_rx_metal.toml --record`` on the working build of
+layout 3 (commit 8abeb72, the rows of ``runs/signoff.csv`` at 7a02f71) ended
+``SIGNOFF OPEN``: 28 checks passed, the equivalence check open as listed, and
+antenna, rebuilt, levels, faults and record not applicable. Its figures
+against release 1.3's (R08):
+
+=========================  ===============  ===============
+Figure (sign-off)          Release 1.3      Release 1.4
+=========================  ===============  ===============
+setup, worst (SS)          +52.5 ps         +52.5 ps
+hold, worst (FF)           +7.66 ps         +7.66 ps
+power (TT, workload)       55.63 mW         55.63 mW
+static IR drop             1.55 %           1.55 %
+wire length                556,939 um       557,882 um
+cell area                  8,827.9 um2      8,827.9 um2
+cells added, removed,      n/a              0, 0, 0, 0
+resized, moved
+nets rerouted              n/a              53 (goal at most 58)
+bench list mutants         25 of 30         26 of 30 (86.7 %)
+=========================  ===============  ===============
+
+The frozen table held ports, pins, pin order, outline, the base layers and
+M6 to M9 with V5 to V8 (13 of 13 items). Gate-level simulation passed on the
+resynthesized and the ECO's netlists, and the rtl check passed, with 1,460 of
+40,506 compare points resting on random cycles as in release 1.3.
+
+Equivalence
+-----------
+
+Sign-off proves the ECO's netlist against ``files.synth``, the resynthesized
+patched RTL. Three attempts left registers undecided:
+
+=====================================  ===========================  ==================
+Attempt                                Undecided registers          Run
+=====================================  ===========================  ==================
+plain resynthesis                      69 of 12,894                 layout 1, 2,408 s
+resynthesis that follows release       52 of 12,894                 layout 3, 2,382 s
+1.3's choices (``SYN_LIKE``)
+the same with ten times the time-outs  see below                    layout 3
+=====================================  ===========================  ==================
+
+The undecided registers are the CRC drop counters of both links, the
+store's write data and select registers and one write pending flag, whose
+next states come through the framers' CRC-32 XOR cones. Synthesis builds
+those cones anew from the patched RTL even where its choices follow release
+1.3's run (75 of 75 operators as before), so the prover meets two different
+XOR factorizations and its SAT step runs out of time. Release 1.3's own
+check, against the netlist that its layout came from, proved every register
+in 700 s. The equivalence checker of the team (``make equiv`` on the final
+netlist against the patched RTL) found no register relation in 13 minutes,
+with either synthesis run's hints. The gate-level runs and the rtl check
+cover the same logic, so the item is open in ``signoff/pending`` rather than
+failed.

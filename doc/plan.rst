@@ -614,9 +614,10 @@ lanes 2 and 3, whose group lies 32 um from the read data flops. The upper
 estimate would miss by up to 70 ps. No spare group is closer, and the read
 gates of both styles take the group's only gates of their kinds, so a miss
 would be won back only by moving a lane's read gates to another group. The
-ECO's stage is therefore timed as a whole before the plan's choice stands. In shift mode the change's paths are all inside ``cfg_clk``, no
-new register joins a chain and no port path changes, so the shift mode's port
-bounds are not touched.
+ECO's stage is therefore timed as a whole before the plan's choice stands. In shift mode the change's paths are all inside ``cfg_clk`` and no new
+register joins a chain. The reset net ``_17482_`` also reaches
+``s_axi_rvalid`` through its reset mask, so that port's bound in both modes
+pays for the reset net's added load.
 
 New paths
 ~~~~~~~~~

@@ -134,6 +134,28 @@ that the change touches is 9.3 ps at worst, so none is under 8 ps.
 310.7 to 313.4 ps at SS and its skew from 2.8 to 5.4 ps. The own clock tree
 report reads 317.0 and 6.5 ps.
 
+Own checks
+----------
+
+Every own check of release 1.3 passed on layout 3 (``build/metal``):
+
+* Layout check with spares (``make metal-check-layout``): 27 passed. The 31
+  used spares are wired whole, and the 406 unused ones are still tied, open,
+  compact and within reach. Without ``--spares-used`` the same check fails
+  on the used spares, as it must.
+* Scan shift through the ECO's routed netlist: 20 chains passed, 12,884
+  flops, the chains of release 1.3.
+* Four-state reset check: passed on the resynthesized netlist, and on the
+  ECO's final netlist, the only one that holds the spare logic, with
+  ``scan_out`` left out (``+skip_scan_out``). With ``scan_out`` the final
+  netlist fails, since its chains end on scan flops without a reset.
+* Own reports: the Gray buses at 106.6 ps and 17.1 ps at worst, the clock
+  trees, the clock-path slew and the SLVT share passed, as in release 1.3.
+* Views (``make metal-views``): GDS, LEF, netlist, SPEF per corner, Liberty
+  and SDC per mode and corner, each read back; the timing read-back's
+  largest gap was 1.1 ps beyond the expected move. Release 1.3's views are
+  still made by ``make g58-views``.
+
 Layers and masks
 ----------------
 

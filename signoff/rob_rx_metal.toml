@@ -1,6 +1,11 @@
 include = "signoff/rob_rx_58g.limits.toml"
 design = "eco/metal/design.json"
-patience = 3
+
+# The equivalence check proves the ECO's netlist, whose CRC cones are release
+# 1.3's, against the resynthesized RTL, whose cones synthesis builds anew. At
+# three times the tools' time-outs it left 52 registers undecided; at ten it
+# proved every register in 49 minutes (record R09).
+patience = 10
 
 # cfg_clk is core_clk divided by two at the chip's clock generator and phase aligned at the pins.
 related_clocks = [["cfg_clk", "core_clk"]]

@@ -747,4 +747,4 @@ Lesser notes that were taken: of the tapped nets only the reset net reaches a
 port, ``s_axi_rvalid`` through its reset mask (M2); the kit has no
 antenna rules, so the long new wires need no diode; sign-off's equivalence
 check paired the flags' flops, the style B ones holding the inverse, with the
-RTL's registers, and left undecided only registers outside the change (R09).
+RTL's registers, and at patience 10 proved every register (R09).

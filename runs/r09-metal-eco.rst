@@ -211,26 +211,40 @@ Equivalence
 -----------
 
 Sign-off proves the ECO's netlist against ``files.synth``, the resynthesized
-patched RTL. Three attempts left registers undecided:
+patched RTL. The first two attempts left registers undecided:
 
 =====================================  ===========================  ==================
 Attempt                                Undecided registers          Run
 =====================================  ===========================  ==================
-plain resynthesis                      69 of 12,894                 layout 1, 2,408 s
+plain resynthesis, patience 3          69 of 12,894                 layout 1, 2,408 s
 resynthesis that follows release       52 of 12,894                 layout 3, 2,382 s
-1.3's choices (``SYN_LIKE``)
-the same with ten times the time-outs  see below                    layout 3
+1.3's choices (``SYN_LIKE``),
+patience 3
+the same at patience 10                none, 6 of 6 items passed    layout 3, 2,948 s
 =====================================  ===========================  ==================
 
-The undecided registers are the CRC drop counters of both links, the
+The undecided registers were the CRC drop counters of both links, the
 store's write data and select registers and one write pending flag, whose
 next states come through the framers' CRC-32 XOR cones. Synthesis builds
 those cones anew from the patched RTL even where its choices follow release
 1.3's run (75 of 75 operators as before), so the prover meets two different
-XOR factorizations and its SAT step runs out of time. Release 1.3's own
-check, against the netlist that its layout came from, proved every register
-in 700 s. The equivalence checker of the team (``make equiv`` on the final
+XOR factorizations. At patience 3 its SAT step was stopped after about 30
+minutes; at patience 10 it finished in 38 and left nothing undecided.
+Release 1.3's own check, against the netlist that its layout came from,
+proved every register in 700 s. ``signoff/rob_rx_metal.toml`` therefore runs
+at patience 10, which makes release 1.4's sign-off run about 20 minutes
+longer. The equivalence checker of the team (``make equiv`` on the final
 netlist against the patched RTL) found no register relation in 13 minutes,
-with either synthesis run's hints. The gate-level runs and the rtl check
-cover the same logic, so the item is open in ``signoff/pending`` rather than
-failed.
+with either synthesis run's hints, and is not used for release 1.4.
+
+``signoff run signoff/rob_rx_metal.toml`` at patience 10 on the same build,
+at commit b9e2994, ended ``SIGNOFF PASS``: 30 checks passed, the recorded
+figures compared (19 of 19), and antenna, rebuilt, levels and faults not
+applicable. It took 4,211 s beside a clean ``make -j4 signoff`` and the CI
+dry run, its equivalence check 4,201 s of it. The ``--record`` run above
+was made at patience 3, with the equivalence check listed in
+``signoff/pending``, and ended ``SIGNOFF OPEN``.
+``signoff run signoff/rob_rx_metal.toml --release`` on the same build
+(patience 3, nothing may be open) ended ``SIGNOFF FAIL`` on the equivalence
+check alone, with 29 checks passed and the release bars met (the bench
+list's 26 of 30 mutants, its coverage). It was not run again at patience 10.

@@ -248,3 +248,21 @@ was made at patience 3, with the equivalence check listed in
 (patience 3, nothing may be open) ended ``SIGNOFF FAIL`` on the equivalence
 check alone, with 29 checks passed and the release bars met (the bench
 list's 26 of 30 mutants, its coverage). It was not run again at patience 10.
+
+Clean run
+---------
+
+``make -j4 signoff`` from a clean checkout of commit f9ac42a, with an empty
+build folder, beside the working build's sign-off run and a CI dry run,
+rebuilt the five layouts. Each synthesized netlist and each final DEF came
+out byte-identical to the working build's, release 1.4's included, so the
+sign-off runs of the working build judge the layouts that a checkout builds.
+The chains ended ``SIGNOFF PASS`` on release 1.0 (29 checks), release 1.3 (30)
+and release 1.1 (30) within 100 minutes. The run was stopped at 105 minutes,
+when release 1.2's views and release 1.4's checks were under way. Release
+1.4's part ran that commit's configuration, patience 3 with the equivalence
+check listed, so a clean run of the configuration at patience 10, and the
+time of a whole clean run with five configurations, are still to be
+measured. Release 1.4's share of ``make signoff`` is its own checks, about
+25 minutes beside other runs, and a sign-off run of 70 minutes at patience
+10.

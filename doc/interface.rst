@@ -97,6 +97,11 @@ data, without the protection signals.
   served first.
 * The response (``s_axi_bvalid`` or ``s_axi_rvalid``) comes within four
   ``cfg_clk`` cycles of the last handshake, and is held until it is taken.
+* A read gives the registers' values in the ``cfg_clk`` cycle after its
+  address handshake. A write acts in the cycle after the later of its two
+  handshakes, so a read whose address handshake is in that cycle or later
+  sees it. With the target idle, a valid raised in a cycle meets its ready in
+  the next.
 * Every register is 32 bits at a word-aligned address. An address whose bits
   1:0 are not zero is unused.
 * SLVERR is returned, with read data 0 and no effect, for a read of an unused

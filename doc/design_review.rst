@@ -700,7 +700,8 @@ written from a first trial of the stage in a scratch folder.
      - The notes state the guarantee from the clear on, and that firmware
        clears first and then polls.
      - reading of the interface notes
-     - Fixed in the notes. No bench case reads then clears across a loss.
+     - Fixed in the notes. The directed bench of LOCK_LOST
+       (``eco/metal/lock_lost_tb.sv``, R09) reads, loses lock and clears.
    * - M5
      - The plan took the flow's hold gap as 3.4 ps, where R08 gives up to
        3.66 ps.
@@ -741,7 +742,8 @@ written from a first trial of the stage in a scratch folder.
        and that a write in the first cycles after the lock returns leaves
        the bit set.
      - reading of the interface notes
-     - Fixed in the notes. No bench case writes in those cycles.
+     - Fixed in the notes. The directed bench of LOCK_LOST (R09) clears in
+       each of the three cycles before LANE_STATUS reads the lane locked.
 
 Lesser notes that were taken: of the tapped nets only the reset net reaches a
 port, ``s_axi_rvalid`` through its reset mask (M2); the kit has no

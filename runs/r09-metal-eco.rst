@@ -39,15 +39,37 @@ Mutants
 -------
 
 Fourteen mutants of the change (``eco/metal/mutants``) run against the
-resets and overflow runs (``make metal-mutants``). Thirteen are caught, each
-on a LOCK_LOST line of the resets run. ``clear-wins``, where a clear beats
-the set, survives. It differs from the RTL only for a clearing write in the
-last cycle in which the synchronized lock is still 0, and seen at the ports
-it is the RTL with the lock returning one cycle later. The lock returns at a
-lane clock edge whose phase to ``cfg_clk`` the bench does not control, and a
-LANE_STATUS read samples at least four cycles from any write, so no trial
-tells the two apart. A test that steps the lane clock around the return was
-outlined but not written. The survivor is listed.
+resets and overflow runs and the directed bench ``eco/metal/lock_lost_tb.sv``
+(``make metal-mutants``). Thirteen are caught on a LOCK_LOST line of the
+resets run. ``clear-wins``, where a clear beats the set, passed those two
+runs: it differs from the RTL only for a clearing write in the last cycle in
+which LANE_STATUS reads the lane unlocked, and in the bench list's runs the
+lock returns at a lane clock edge of no fixed phase to ``cfg_clk``, while a
+LANE_STATUS read samples at least four cycles from any write.
+
+The directed bench answers it. Every episode starts at the same phase of the
+clocks' common period (16 ``cfg_clk``, 32 ``core_clk`` and 25 lane periods),
+resets the four lanes and restarts their transmitters, so each lane's lock
+returns in the same cycle of every episode. Four episodes read LANE_STATUS
+every fourth cycle, each from its own phase, and find the first cycle that
+reads each lane locked (offsets 182, 170, 157 and 167 at the grade's
+period); the bench fails unless the last cycle read unlocked is the one
+before it, which shows that the episodes agree. Twenty-eight episodes then
+clear one lane's bit with a write timed to act from three cycles before that
+cycle to three after, by the target's timing in the interface notes
+(Register target), and check the bit once every lane is locked: 1 before,
+0 from the first locked cycle on. Each episode ends with a clear while
+locked and a read of 0, so the next episode's loss falls between a read and
+the next clear (design review, M4), and the writes before the first locked
+cycle fall in the cycles after the lane itself has locked again (M9).
+
+On the patched RTL the bench passes (at the grade's period and at 53.125
+Gb/s). It fails on ``clear-wins`` with exactly the four writes one cycle
+before each lane's first locked cycle, and on ten other mutants; on release
+1.3's RTL it fails with 32 lines. With it, ``make metal-mutants`` catches 14
+of 14 mutants of the change. The bench runs in CI through that target; it is
+not one of sign-off's extra benches, since ``rob_rx_metal``'s sign-off runs
+were made before it was written.
 
 Sign-off's mutants of the whole design at 58G, in the function checks of
 ``rob_rx_metal``: the bench list catches 26 of 30 (86.7 %), where release 1.3

@@ -37,30 +37,35 @@ metal-lock-lost-base: sim-tool $(METAL_SRC)/applied $(G58_SRC)/applied
 
 # MUTANTS OF THE CHANGE
 # Each patch in eco/metal/mutants changes one term of the LOCK_LOST logic, on
-# top of the patched copy. The runs that carry the LOCK_LOST checks must pass
-# on the patched copy, and one of them must fail on each mutant. A mutant in
+# top of the patched copy. The bench list's runs that carry the LOCK_LOST
+# checks, and the directed bench eco/metal/lock_lost_tb.sv, must pass on the
+# patched copy, and one of them must fail on each mutant. A mutant in
 # METAL_KNOWN_SURVIVORS is reported and not failed; it is an open item of the
 # run record, with its reason. Any other survivor fails the target.
 #
 # clear-wins lets a write clear a bit in a cycle in which its lane is
 # unlocked. The next unlocked cycle sets it again, so only a write in the
-# last unlocked cycle before the lock returns leaves a different value. Seen
-# at the ports, the mutant then behaves as the design would with the lock
-# returning one cycle later. The bench cannot tell the two apart, because the
-# lock returns at a lane clock edge of unknown phase to cfg_clk and a
-# LANE_STATUS read samples at least four cfg_clk cycles away from any write.
+# last unlocked cycle before the lock returns leaves a different value. The
+# bench list's runs cannot place a write there, since the lock returns at a
+# lane clock edge of no fixed phase to cfg_clk and a LANE_STATUS read samples
+# at least four cfg_clk cycles away from any write. The directed bench finds
+# that cycle from episodes that repeat the same lock return, and clears in
+# each cycle from three before it to three after.
 METAL_MUTANT_DIR      ?= $(METAL_DIR)/mutants
 METAL_MUTANTS         := $(sort $(basename $(notdir $(wildcard eco/metal/mutants/*.patch))))
-METAL_KNOWN_SURVIVORS := clear-wins
+METAL_KNOWN_SURVIVORS :=
+METAL_DIRECTED_TB     := eco/metal/lock_lost_tb.sv
 
 # $(call metal_mutant_runs,NAME,RTL_FOLDER): one line "NAME caught|survived"
 define metal_mutant_runs
 verdict=survived; \
-for run in $(METAL_LOCK_RUNS); do \
+for run in $(METAL_LOCK_RUNS) lock_lost; do \
   log=$(METAL_MUTANT_DIR)/$(1)/$$run.log; status=0; \
+  if [ $$run = lock_lost ]; then bench="$(METAL_DIRECTED_TB) $(SIM_TOP) lock_lost_tb"; \
+  else bench="$(METAL_SRC)/tb/rob_rx_tb.sv $(SIM_TOP) rob_rx_tb +test=$$run"; fi; \
   timeout $(SIM_WALL) $(SIM_RUN) $(SIM_SEED) 1 $(SIM_DEFINE) ROB_RX_EB_DEPTH=$(EB_DEPTH) \
     $(SIM_FILES) $(METAL_MUTANT_DIR)/cells/cells.f $(MACRO_MODELS) $(addprefix $(2)/,$(notdir $(RTL_FILES))) \
-    $(METAL_SRC)/tb/rob_rx_tb.sv $(SIM_TOP) rob_rx_tb +test=$$run +period_ns=$(METAL_CORE_PERIOD_NS) > $$log 2>&1 \
+    $$bench +period_ns=$(METAL_CORE_PERIOD_NS) > $$log 2>&1 \
     || status=$$?; \
   if [ $$status -gt 1 ]; then echo "mutants: $(1) $$run: exit $$status, see $$log"; exit 1; fi; \
   if tail -1 $$log | grep -qx "BENCH PASS"; then :; \
@@ -70,7 +75,7 @@ done; echo "$(1) $$verdict" >> $(METAL_MUTANT_DIR)/verdicts.txt
 endef
 
 .PHONY: metal-mutants
-metal-mutants: sim-tool $(METAL_SRC)/applied $(wildcard eco/metal/mutants/*.patch)
+metal-mutants: sim-tool $(METAL_SRC)/applied $(METAL_DIRECTED_TB) $(wildcard eco/metal/mutants/*.patch)
 	rm -rf $(METAL_MUTANT_DIR)
 	mkdir -p $(METAL_MUTANT_DIR)/none
 	$(PYTHON) scripts/sim_cells.py --kit $(CELL_KIT) --out $(METAL_MUTANT_DIR)/cells $(addprefix --macro ,$(MACRO_NAMES))

@@ -71,6 +71,12 @@ of 14 mutants of the change. The bench runs in CI through that target; it is
 not one of sign-off's extra benches, since ``rob_rx_metal``'s sign-off runs
 were made before it was written.
 
+``make metal-lock-lost-gates`` runs the directed bench in zero delay on the
+resynthesized netlist and on the ECO's final netlist, where the spare cells
+carry the bits. Both passed, with the same first locked cycles as the RTL.
+Given release 1.3's final netlist (``METAL_GATE_NETLISTS``), the target
+failed, with 32 failure lines.
+
 Sign-off's mutants of the whole design at 58G, in the function checks of
 ``rob_rx_metal``: the bench list catches 26 of 30 (86.7 %), where release 1.3
 caught 25, since the window run now catches mutant 17 (bit 7 of context 23 in

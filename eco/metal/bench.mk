@@ -93,3 +93,25 @@ metal-mutants: sim-tool $(METAL_SRC)/applied $(METAL_DIRECTED_TB) $(wildcard eco
 	  case " $(METAL_KNOWN_SURVIVORS) " in *" $$mutant "*) echo "mutants: $$mutant survives, an open item";; \
 	  *) echo "mutants: $$mutant survives"; status=1;; esac; \
 	done; exit $$status
+
+# DIRECTED BENCH ON THE NETLISTS
+# The directed bench of LOCK_LOST on the resynthesized netlist and on the
+# ECO's final netlist, where the spare cells carry the bits, in zero delay.
+# A run passes only with exit 0 and BENCH PASS as its last line. Given
+# release 1.3's final netlist in METAL_GATE_NETLISTS, the target must fail.
+METAL_GATE_NETLISTS ?= $(METAL_NETLIST) $(METAL_PNR_DIR)/final.v
+METAL_GATE_DIR      ?= $(METAL_DIR)/lock_lost_gates
+
+.PHONY: metal-lock-lost-gates
+metal-lock-lost-gates: sim-tool $(METAL_DIRECTED_TB) $(METAL_GATE_NETLISTS)
+	rm -rf $(METAL_GATE_DIR)
+	$(PYTHON) scripts/sim_cells.py --kit $(CELL_KIT) --out $(METAL_GATE_DIR)/cells \
+	  $(addprefix --netlist ,$(METAL_GATE_NETLISTS)) $(addprefix --macro ,$(MACRO_NAMES))
+	@status=0; index=0; for netlist in $(METAL_GATE_NETLISTS); do \
+	  index=$$((index + 1)); log=$(METAL_GATE_DIR)/run$$index.log; run=0; \
+	  timeout $(SIM_WALL) $(SIM_RUN) $(SIM_SEED) 1 $(SIM_GATES) $(SIM_FILES) $(METAL_GATE_DIR)/cells/cells.f \
+	    $(MACRO_MODELS) $$netlist $(METAL_DIRECTED_TB) $(SIM_TOP) lock_lost_tb +period_ns=$(METAL_CORE_PERIOD_NS) \
+	    > $$log 2>&1 || run=$$?; \
+	  if [ $$run -eq 0 ] && tail -1 $$log | grep -qx "BENCH PASS"; then echo "$$netlist: BENCH PASS ($$log)"; \
+	  else echo "$$netlist: exit $$run, $$(tail -1 $$log) ($$log)"; status=1; fi; \
+	done; exit $$status

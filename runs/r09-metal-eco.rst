@@ -71,7 +71,7 @@ of 14 mutants of the change. The bench runs in CI through that target; it is
 not one of sign-off's extra benches, since ``rob_rx_metal``'s sign-off runs
 were made before it was written.
 
-``make metal-lock-lost-gates`` runs the directed bench in zero delay on the
+``make metal-lock-gates`` runs the directed bench in zero delay on the
 resynthesized netlist and on the ECO's final netlist, where the spare cells
 carry the bits. Both passed, with the same first locked cycles as the RTL.
 Given release 1.3's final netlist (``METAL_GATE_NETLISTS``), the target

@@ -102,8 +102,8 @@ metal-mutants: sim-tool $(METAL_SRC)/applied $(METAL_DIRECTED_TB) $(wildcard eco
 METAL_GATE_NETLISTS ?= $(METAL_NETLIST) $(METAL_PNR_DIR)/final.v
 METAL_GATE_DIR      ?= $(METAL_DIR)/lock_lost_gates
 
-.PHONY: metal-lock-lost-gates
-metal-lock-lost-gates: sim-tool $(METAL_DIRECTED_TB) $(METAL_GATE_NETLISTS)
+.PHONY: metal-lock-gates
+metal-lock-gates: sim-tool $(METAL_DIRECTED_TB) $(METAL_GATE_NETLISTS)
 	rm -rf $(METAL_GATE_DIR)
 	$(PYTHON) scripts/sim_cells.py --kit $(CELL_KIT) --out $(METAL_GATE_DIR)/cells \
 	  $(addprefix --netlist ,$(METAL_GATE_NETLISTS)) $(addprefix --macro ,$(MACRO_NAMES))

@@ -275,7 +275,18 @@ was made at patience 3, with the equivalence check listed in
 ``signoff run signoff/rob_rx_metal.toml --release`` on the same build
 (patience 3, nothing may be open) ended ``SIGNOFF FAIL`` on the equivalence
 check alone, with 29 checks passed and the release bars met (the bench
-list's 26 of 30 mutants, its coverage). It was not run again at patience 10.
+list's 26 of 30 mutants, its coverage). Run again at patience 10 on the
+same build, at commit 67a4055 (whose changes since b9e2994 are documents and
+CI only), ``signoff run signoff/rob_rx_metal.toml --release`` ended
+``SIGNOFF PASS``: 30 checks passed, the record compared (19 of 19), the
+release bars met, in 3,243 s beside a clean ``make -j4 signoff``; its
+equivalence check took 3,233 s and its mutants 1,493 s. Excerpt::
+
+  PASS  coverage     3 of 3 items passed, 216 s
+  PASS  mutants      2 of 2 items passed, 1493 s
+  PASS  equiv        6 of 6 items passed, 3233 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rob_rx_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Clean run
 ---------

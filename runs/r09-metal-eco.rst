@@ -292,16 +292,24 @@ Clean run
 ---------
 
 ``make -j4 signoff`` from a clean checkout of commit f9ac42a, with an empty
-build folder, beside the working build's sign-off run and a CI dry run,
-rebuilt the five layouts. Each synthesized netlist and each final DEF came
-out byte-identical to the working build's, release 1.4's included, so the
-sign-off runs of the working build judge the layouts that a checkout builds.
-The chains ended ``SIGNOFF PASS`` on release 1.0 (29 checks), release 1.3 (30)
-and release 1.1 (30) within 100 minutes. The run was stopped at 105 minutes,
-when release 1.2's views and release 1.4's checks were under way. Release
-1.4's part ran that commit's configuration, patience 3 with the equivalence
-check listed, so a clean run of the configuration at patience 10, and the
-time of a whole clean run with five configurations, are still to be
-measured. Release 1.4's share of ``make signoff`` is its own checks, about
-25 minutes beside other runs, and a sign-off run of 70 minutes at patience
-10.
+build folder, rebuilt the five layouts byte-identical to the working build's
+and ended ``SIGNOFF PASS`` on releases 1.0, 1.3 and 1.1 before it was stopped
+at 105 minutes, with release 1.4's part at that commit's patience 3.
+
+``make -j4 signoff`` from a clean checkout of commit 67a4055 (patience 10),
+with an empty build folder, exited 0 after 7,740 s (129 minutes), beside the
+``--release`` run above and a CI dry run. Each synthesized netlist and each
+final DEF came out byte-identical to the working build's, release 1.4's
+included, and every own check passed on the layouts of 1.1 to 1.4::
+
+  SIGNOFF PASS rob_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_58g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4's equivalence check took 3,256 s of its sign-off run there. The
+touched-net report of that run again gave 9.3 ps as the worst hold at FF over
+the 444 touched endpoints. Later commits add the directed bench of LOCK_LOST
+and its targets, the interface notes' target timing and documents, and
+change no input of ``make signoff``.

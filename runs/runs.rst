@@ -37,6 +37,7 @@ r09 layout 2, g20's flops on leaf 2     none     timing only   +52.5    0      +
 r09 layout 3, working build             8abeb72  sign-off (b)  +52.5    0      +7.7   0         0      8,828
 r09 layout 3, patience 10               b9e2994  sign-off      +52.5    0      +7.7   0         0      8,828
 r09 layout 3, --release, patience 10    67a4055  release run   +52.5    0      +7.7   0         0      8,828
+r09 make signoff, clean checkout        67a4055  sign-off      +52.5    0      +7.7   0         0      8,828
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
 
 (a) Every check but the equivalence check, which was stopped when layout 3

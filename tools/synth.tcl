@@ -16,8 +16,9 @@ foreach vt {LVT RVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # Cells barred by the kit, scan flops and clock gates (placement adds those), and every flop or latch
 # without a mux-D scan twin. DFFHQx4 is the one that synthesis would otherwise pick, and it has no SDFH

@@ -16,7 +16,11 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 ASAP7_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_GROUPS := SEQ INVBUF SIMPLE AO OA
 vt_libs     = $(foreach group,$(LIB_GROUPS),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(1)_SS_nldm_*.lib*))
-MACRO_LIBS := $(ASAP7_LIB)/fakeram7_256x256.lib $(ASAP7_LIB)/fakeram_256x64.lib
+# The SRAM macros of the design. The derivative with 256 x 128 line macros sets its own list, which
+# every script of the flow reads from the environment.
+MACROS     ?= fakeram7_256x256 fakeram_256x64
+export MACROS
+MACRO_LIBS := $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
 SS_LIBS    := $(call vt_libs,LVT) $(call vt_libs,RVT) $(call vt_libs,SLVT) $(MACRO_LIBS)
 
 # SYNTHESIS

@@ -63,7 +63,7 @@ set_timing_derate -late 1.05
 
 # The macros have a typical view only, so they take twice the derate of the standard cells. Their
 # setup and hold checks grow by 10% too, both early and late, so their 50 ps hold counts as 55 ps.
-set macro_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set macro_cells [get_lib_cells {*/fakeram*}]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
 set_timing_derate -cell_check -early 1.10 $macro_cells

@@ -15,7 +15,7 @@ set cell_lefs {}
 foreach vt $vt_tags {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram_256x64.lef]
+set macro_lefs [lmap macro $::env(MACROS) {string cat $platform/lef/$macro.lef}]
 
 # SLOW CORNER LIBERTY
 set lib_dir $platform/lib/NLDM
@@ -26,8 +26,9 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # ROUTING LAYERS
 # M8 and M9 carry only the power grid.

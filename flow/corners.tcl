@@ -24,8 +24,9 @@ foreach corner $corners {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
   }
-  read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
-  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
 }
 
 set rcx_rules $platform/rcx_patterns.rules

@@ -18,8 +18,9 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # The timer's messages of one step, with an error as its last line. The
 # timer's own capture runs its script outside the caller's variables.

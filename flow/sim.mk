@@ -8,8 +8,8 @@ SIM_DIR       := build/sim
 SIM_WALL      ?= 900
 SIM_SEED_NUMBER ?= 1
 CELL_KIT      := $(PLATFORM_DIR)/verilog/stdcell
-MACRO_MODELS  := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
-MACRO_NAMES   := fakeram7_256x256 fakeram_256x64
+MACRO_MODELS  := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+MACRO_NAMES   := $(MACROS)
 
 # Runs one simulation into a log, with a wall-clock limit, and passes only on
 # exit 0 with the bench's closing line showing no failure. The expansion is a

@@ -8,8 +8,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $layout
 
 set block [ord::get_db_block]

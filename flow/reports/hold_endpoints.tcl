@@ -62,8 +62,9 @@ if {$view eq "flow"} {
       liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
     }
   }
-  liberty $lib_dir/fakeram7_256x256.lib
-  liberty $lib_dir/fakeram_256x64.lib
+  foreach macro $::env(MACROS) {
+    liberty $lib_dir/$macro.lib
+  }
   if {$copies ne "" && $copied == 0} {
     error "hold_endpoints: $copies holds none of the libraries of corner $corner"
   }
@@ -75,8 +76,9 @@ if {$view eq "flow"} {
     foreach vt {L R SL} {
       read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram7_256x256.lef
-    read_lef $platform/lef/fakeram_256x64.lef
+    foreach macro $::env(MACROS) {
+      read_lef $platform/lef/$macro.lef
+    }
     read_def $layout
   }
 

@@ -18,16 +18,18 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # LAYOUT
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $layout
 
 # CONSTRAINTS

@@ -135,3 +135,10 @@ plusargs = ["+test=saturation"]
 [[extra_bench]]
 top = "window_bitmap_tb"
 files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/window_bitmap_tb.sv"]
+
+# The directed bench of the LOCK_LOST bits around the return of a lane's lock,
+# which places a clearing write in each cycle from three before the first
+# locked cycle to three after it.
+[[extra_bench]]
+top = "lock_lost_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "eco/metal/lock_lost_tb.sv"]

@@ -1,0 +1,33 @@
+# SRAM CLOCK GATE PROOF OF THE DERIVATIVE
+# The two-macro line memory wrapper of the derivative's patched copy against
+# two fakeram_256x128 models on the free clock, with a read bit of each macro
+# compared, and release 1.2's header proof on the derivative's copy. Each
+# negative task compares one macro only, so each macro's gate must show the
+# fault on its own. formal_run is that of the mutant proofs.
+FORMAL_DIR ?= build/formal
+SBY        ?= sby
+
+M128_SRAM_GATE_MUTANTS := $(addprefix $(FORMAL_DIR)/m128_sram_256x256_,gate0_ce_only.sv gate1_ce_only.sv pending0.sv)
+M128_SRAM_GATE_TASKS   := line:PASS header:PASS enable_ce0:FAIL enable_ce1:FAIL pending_zero0:FAIL pending_zero1:FAIL \
+                          any_start0:FAIL any_start1:FAIL cover:PASS
+
+# sby joins the job server named in MAKEFLAGS and hung waiting for a token
+# under make -j2, so it runs without make's variables and takes its own
+# FORMAL_JOBS processes.
+.PHONY: m128-sram-gate-proof
+m128-sram-gate-proof: SBY := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY)
+
+m128-sram-gate-proof: $(M128_SRC)/applied $(M128_SRAM_GATE_MUTANTS)
+	rm -rf $(FORMAL_DIR)/m128_sram_gate_*
+	@start=$$(date +%s); failed=0; \
+	$(call formal_run,m128_sram_gate,$(M128_SRAM_GATE_TASKS)); \
+	echo "m128 sram gate proof: $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -ne 0 ]; then echo "m128 sram gate proof: failed, see $(FORMAL_DIR)/m128_sram_gate.log"; fi; \
+	exit $$failed
+
+# MUTANT COPIES
+$(FORMAL_DIR)/m128_sram_256x256_%.sv: $(M128_SRC)/applied tests/formal/m128_sram_%.patch
+	mkdir -p $(@D)
+	patch -s -F 0 -r - -o - $(M128_SRC)/rtl/sram_256x256.sv tests/formal/m128_sram_$*.patch > $@.new \
+	  || { rm -f $@.new; exit 1; }
+	mv $@.new $@

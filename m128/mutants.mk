@@ -4,34 +4,34 @@
 # list's runs that fill and drain the store run on each copy, fastest first,
 # and the first failing run catches the mutant. A mutant that passes them all
 # goes to the line task of the SRAM gate proof, with the copy's wrapper in
-# place of the patched one, and a counterexample catches it. The patched copy
-# must pass every run and the proof. Included by the top Makefile after
-# m128/m128.mk.
+# place of the patched one, and then to its edges task, and a counterexample
+# of either catches it. The patched copy must pass every run and both tasks.
+# Included by the top Makefile after m128/m128.mk.
 #
 # A macro edge in an idle cycle after a read changes only what the macro
 # shows after the capture cycle, which the store never reads. The bench
 # cannot see the mutants of the pending edge or of ce on that edge
 # (gate0-enable-ce-only, gate1-enable-ce-only, pending-zero, ce-stuck1-ram0),
-# and the proof, which compares every cycle with free-clocked macros, must
-# catch them.
+# and the line task, which compares every cycle with free-clocked macros,
+# must catch them.
 #
-# Equivalent mutants change nothing at the wrapper's ports. Each must pass
-# the runs and the proof, and the target fails if one is caught, since its
-# reason would then be wrong.
+# A macro edge with ce low and no read before it changes no data, and only
+# the edges task sees it. It must catch gate1-ungated and gate1-test-enable-1,
+# which clock ram1 in every cycle, and pending-any, which adds an edge after a
+# write followed by an idle cycle.
+#
+# Equivalent mutants change nothing at the wrapper's ports or at a macro's
+# clock pin. Each must pass the runs and both tasks, and the target fails if
+# one is caught, since its reason would then be wrong.
 # - addr-swap permutes ram1's rows alike for writes and reads, and every row
 #   starts at zero, so no access sequence tells it apart.
-# - gate-shared clocks ram1 from u_gate0, whose enable and test enable equal
-#   u_gate1's. Only the clock tree changes (one gate loaded by both macros),
-#   which is a matter for the layout.
-# - gate1-ungated and gate1-test-enable-1 clock ram1 in every cycle, as the
-#   proof's reference macros are. An edge with ce low only ends a read, which
-#   the pending edge ends anyway. They cost ram1's clock power in every idle
-#   cycle, which the power check would count but no bar ties to one gate.
-# - pending-any adds an edge after a write followed by an idle cycle. The
-#   write edge already ended any read, so that edge changes nothing but power.
+# - gate-shared clocks ram1 from u_gate0. Both gates have the same enable and
+#   test enable, so ram1's pin gets the same edges from either one. Only the
+#   clock tree changes (one gate loaded by both macros), which is a matter for
+#   the layout.
 M128_MUTANT_DIR         := build/m128/mutants
 M128_MUTANTS            := $(sort $(basename $(notdir $(wildcard m128/mutants/*.patch))))
-M128_EQUIVALENT_MUTANTS := addr-swap gate-shared gate1-ungated gate1-test-enable-1 pending-any
+M128_EQUIVALENT_MUTANTS := addr-swap gate-shared
 M128_KNOWN_SURVIVORS    :=
 M128_MUTANT_RUNS        := backpressure workload store cases window resets
 M128_MUTANT_JOBS        ?= 4
@@ -106,9 +106,9 @@ $(M128_MUTANT_DIR)/%/bench: $(M128_MUTANT_DIR)/cells/cells.f $(M128_SRC)/applied
 	echo "$$result $$(( ($$(date +%s%N) - start) / 1000000 ))" > $@
 
 # SRAM GATE PROOF
-# The proof's line task on a copy that passes the runs, with the copy's
-# wrapper named in place of the patched one. sby runs outside make's job
-# server, which it would otherwise wait on.
+# The proof's line task and then its edges task on a copy that passes the
+# runs, with the copy's wrapper named in place of the patched one. sby runs
+# outside make's job server, which it would otherwise wait on.
 $(M128_MUTANT_DIR)/%/verdict: $(M128_MUTANT_DIR)/%/bench $(M128_MUTANT_PROOF)
 	@read result by bench_ms < $<; \
 	if [ $$result = caught ]; then echo "$* caught $$by $$bench_ms -" > $@; exit 0; fi; \
@@ -116,12 +116,14 @@ $(M128_MUTANT_DIR)/%/verdict: $(M128_MUTANT_DIR)/%/bench $(M128_MUTANT_PROOF)
 	if ! grep -q "$(@D)/rtl/sram_256x256.sv" $(@D)/gate.sby || grep -q "$(M128_SRC)/rtl/sram_256x256.sv" $(@D)/gate.sby; then \
 	  echo "m128 mutants: $(M128_MUTANT_PROOF) does not read $(M128_SRC)/rtl/sram_256x256.sv alone"; exit 1; \
 	fi; \
-	start=$$(date +%s); \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY) -f -j 1 --prefix $(@D)/gate $(@D)/gate.sby line > $(@D)/gate.log 2>&1; \
-	proof=missing; if [ -f $(@D)/gate_line/status ]; then read proof code seconds < $(@D)/gate_line/status; fi; \
-	proof_s=$$(( $$(date +%s) - start )); \
-	case $$proof in \
-	  PASS) echo "$* survived - $$bench_ms $$proof_s" > $@;; \
-	  FAIL) echo "$* caught proof $$bench_ms $$proof_s" > $@;; \
-	  *) echo "m128 mutants: $* proof: $$proof, see $(@D)/gate.log"; exit 1;; \
-	esac
+	start=$$(date +%s); verdict=survived; by=-; \
+	for task in line edges; do \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY) -f -j 1 --prefix $(@D)/gate $(@D)/gate.sby $$task > $(@D)/gate_$$task.log 2>&1; \
+	  proof=missing; if [ -f $(@D)/gate_$$task/status ]; then read proof code seconds < $(@D)/gate_$$task/status; fi; \
+	  case $$proof in \
+	    PASS) ;; \
+	    FAIL) verdict=caught; by=$$task-proof; break;; \
+	    *) echo "m128 mutants: $* $$task proof: $$proof, see $(@D)/gate_$$task.log"; exit 1;; \
+	  esac; \
+	done; \
+	echo "$* $$verdict $$by $$bench_ms $$(( $$(date +%s) - start ))" > $@

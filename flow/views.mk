@@ -101,10 +101,14 @@ $(VIEW_DIR)/$(TOP)_gray_buses.rpt: $(VIEW_GRAY)/func_SS.txt $(VIEW_GRAY)/func_FF
 	mv -f $@.new $@
 
 # LAYOUT READ BACK
+# The SRAMs are the only cells without shapes.
+VIEW_SRAM_COUNT ?= 6
+
 $(READ_BACK)/layout.rpt: $(VIEW_DIR)/$(TOP).gds $(PNR_DIR)/final.def scripts/check_views.py scripts/report_records.py
 	@mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) scripts/check_views.py layout --gds $(VIEW_DIR)/$(TOP).gds --def $(PNR_DIR)/final.def \
-	  --top $(TOP) --out $@.new || { echo "layout read-back: see $@.new"; exit 1; }
+	  --top $(TOP) --srams $(MACROS) --sram-count $(VIEW_SRAM_COUNT) --out $@.new \
+	  || { echo "layout read-back: see $@.new"; exit 1; }
 	mv -f $@.new $@
 
 # ABSTRACT AND MODELS READ BACK

@@ -20,6 +20,27 @@ MACRO_PLACES = {               # lower left corner of the placed outline, orient
     "g1_line_hi": (164.416, 1.104, "N"),
 }
 GRID = 0.001
+
+# The derivative with 256 x 128 line macros keeps the outline and stands its
+# ten macros in four columns, two pairs that face each other across a channel.
+# The places follow from the floorplan's figures. The floorplan stage raises a
+# macro to the next multiple of the M4 track pitch, so that its pins lie on
+# tracks, which is why release 1.0's rows at 1.08 and 137.4 um read 1.104 and
+# 137.424 um in the table above.
+M128_COLUMN_WIDTH = 16.72      # fakeram_256x128 and fakeram_256x64
+M128_LINE_HEIGHT = 84.0
+M128_HEADER_HEIGHT = 42.0
+M128_CHANNELS = (12.096, 14.904)
+M128_SLOTS = {                 # column from the west, row
+    "g0_line_lo.u_ram0": (1, "top"), "g0_line_lo.u_ram1": (2, "top"),
+    "g0_line_hi.u_ram0": (3, "top"), "g0_line_hi.u_ram1": (4, "top"),
+    "g0_header.u_ram": (2, "middle"), "g1_header.u_ram": (3, "middle"),
+    "g1_line_lo.u_ram0": (1, "bottom"), "g1_line_lo.u_ram1": (2, "bottom"),
+    "g1_line_hi.u_ram0": (3, "bottom"), "g1_line_hi.u_ram1": (4, "bottom"),
+}
+M128_MACRO_NAME = re.compile(r"\.(g[01]_line_(?:lo|hi)\.u_ram[01]|g[01]_header\.u_ram)$")
+MACRO_TRACK = 0.048            # M4 track pitch, on which the macro pins lie
+CORE_CLK_X = 155.280           # release 1.2's core_clk, which the derivative keeps
 FLOORPLAN_UTILIZATION = 54.0   # percent of the core L, synthesized cells and macros
 UTILIZATION_CEILING = 57.0
 PLACED_UTILIZATION_MAX = 65.0  # all placed cells, taps and macros
@@ -37,7 +58,7 @@ CLOCK_PORTS = ["rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "core_clk", "cfg_clk"
 NORTH_PORTS = re.compile(r"^(s_axi_.*|core_clk|cfg_clk|core_rst_n|cfg_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 EAST_PORTS = re.compile(r"^out_")
 LANE_PORTS = re.compile(r"^(rx_data(\d)\[(\d+)\]|rx_clk(\d)|rx_rst_n(\d))$")
-MACRO_NAME = re.compile(r"\.(g[01])_(line_lo|line_hi|header)\.u_ram$")
+MACRO_NAME = re.compile(r"\.(g[01]_(?:line_lo|line_hi|header))\.u_ram$")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -279,7 +300,7 @@ def pin_side(pin, shape):
     return side, centre
 
 
-def check_pins(report, design, shape, channel):
+def check_pins(report, design, shape, channel, clock_place=None):
     wrong, unplaced = [], []
     lanes = defaultdict(lambda: {"data": [], "clock": None, "reset": None})
     edges = defaultdict(list)
@@ -349,15 +370,20 @@ def check_pins(report, design, shape, channel):
     report.check("lane bands", not problems, f"lane 0 at the top, four bands of {band:.2f} um, each clock among "
                  "its data pins" if not problems else "; ".join(problems))
 
-    # North: over the northwest quarter, with core_clk over the channel.
+    # North: over the northwest quarter, with core_clk over the channel, or at
+    # its given place over the derivative's inner columns.
     row = [centre[0] for centre, _, name in edges["north"] if name != "core_clk"]
     clock = [centre[0] for centre, _, name in edges["north"] if name == "core_clk"]
     ok = (bool(row) and min(row) >= shape["x0"] + CORNER_GAP - PIN_TOLERANCE
           and max(row) <= shape["notch_x"] + PIN_TOLERANCE
           and len(clock) == 1 and channel[0] < clock[0] < channel[1])
+    if clock_place is None:
+        where = f"channel {channel[0]:.2f} to {channel[1]:.2f} um"
+    else:
+        ok = ok and abs(clock[0] - clock_place) <= PIN_TOLERANCE
+        where = f"its place {clock_place:.2f} um, inner columns {channel[0]:.2f} to {channel[1]:.2f} um"
     report.check("north pins", ok, f"{len(row)} pins from {min(row, default=0):.2f} to {max(row, default=0):.2f} um, "
-                 f"core_clk at {clock[0] if clock else float('nan'):.2f} um, channel {channel[0]:.2f} to "
-                 f"{channel[1]:.2f} um")
+                 f"core_clk at {clock[0] if clock else float('nan'):.2f} um, {where}")
 
     # East: the output bus over its span, centred at mid height.
     out_y = [centre[1] for centre, _, _ in edges["east"]]
@@ -374,29 +400,54 @@ def check_pins(report, design, shape, channel):
     report.check("out pins", ok, detail)
 
 
-def check_macros(report, design, cells):
+def m128_places():
+    notch_x = DIE_CORNERS[0][0]
+    die_height = max(y for _, y in DIE_CORNERS)
+    columns = {1: notch_x + MARGIN}
+    columns[2] = columns[1] + M128_COLUMN_WIDTH + M128_CHANNELS[0]
+    columns[3] = columns[2] + M128_COLUMN_WIDTH
+    columns[4] = columns[3] + M128_COLUMN_WIDTH + M128_CHANNELS[1]
+    rows = {"top": die_height - MARGIN - M128_LINE_HEIGHT, "bottom": MARGIN,
+            "middle": (die_height - M128_HEADER_HEIGHT) / 2}
+    places = {}
+    for role, (column, row) in M128_SLOTS.items():
+        y = math.ceil(round(rows[row] / MACRO_TRACK, 6)) * MACRO_TRACK
+        places[role] = (round(columns[column], 3), round(y, 3), "FN" if column % 2 else "N")
+    return places
+
+
+# Returns the span that core_clk must enter over: release 1.0's channel, or
+# the derivative's two inner columns.
+def check_macros(report, design, cells, plan="rob_rx"):
+    places, pattern = (MACRO_PLACES, MACRO_NAME) if plan == "rob_rx" else (m128_places(), M128_MACRO_NAME)
     found = {}
     for name, component in design["components"].items():
         if cells[component["master"]]["class"] != "BLOCK":
             continue
-        match = MACRO_NAME.search(name)
+        match = pattern.search(name)
         if not match or component["place"] is None:
             report.check("macro placement", False, f"unexpected or unplaced macro {name}")
             return None
-        found[f"{match.group(1)}_{match.group(2)}"] = (component, box_of(component, cells))
-    if sorted(found) != sorted(MACRO_PLACES):
+        found[match.group(1)] = (component, box_of(component, cells))
+    if sorted(found) != sorted(places):
         report.check("macro placement", False, f"found {sorted(found)}")
         return None
     problems = []
-    for role, (x, y, orient) in MACRO_PLACES.items():
+    for role, (x, y, orient) in places.items():
         component, box = found[role]
         if abs(box[0] - x) > GRID or abs(box[1] - y) > GRID or component["place"][2] != orient:
             problems.append(f"{role} at ({box[0]:.3f}, {box[1]:.3f}) {component['place'][2]}, "
                             f"frozen at ({x:.3f}, {y:.3f}) {orient}")
-    channel = (found["g0_line_lo"][1][2], found["g0_line_hi"][1][0])
-    report.check("macro placement", not problems,
-                 f"six macros at their frozen places, channel {channel[1] - channel[0]:.3f} um"
-                 if not problems else "; ".join(problems))
+    if plan == "rob_rx":
+        channel = (found["g0_line_lo"][1][2], found["g0_line_hi"][1][0])
+        detail = f"six macros at their frozen places, channel {channel[1] - channel[0]:.3f} um"
+    else:
+        low = found["g0_line_lo.u_ram1"][1][0] - found["g0_line_lo.u_ram0"][1][2]
+        high = found["g0_line_hi.u_ram1"][1][0] - found["g0_line_hi.u_ram0"][1][2]
+        channel = (found["g0_line_lo.u_ram1"][1][0], found["g0_line_hi.u_ram0"][1][2])
+        detail = (f"ten macros at their places in four columns, channels {low:.3f} and {high:.3f} um, "
+                  f"inner columns {channel[0]:.3f} to {channel[1]:.3f} um")
+    report.check("macro placement", not problems, detail if not problems else "; ".join(problems))
     return channel
 
 
@@ -785,6 +836,9 @@ def main():
                         help="spares wired by a metal fix are reported and must be wired whole, not tied and open")
     parser.add_argument("--filled", action="store_true",
                         help="the placed DEF holds fill and decap cells, which the placed utilization leaves out")
+    parser.add_argument("--macro-places", choices=["rob_rx", "m128"], default="rob_rx",
+                        help="release 1.0's six macro places, or the ten of the derivative with 256 x 128 line "
+                        "macros, whose core_clk stays at release 1.2's place")
     args = parser.parse_args()
     if args.spares_used and args.spares is None:
         parser.error("--spares-used needs --spares")
@@ -797,7 +851,9 @@ def main():
     report = Report()
     try:
         lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-        lefs += [os.path.join(args.platform, "lef", name) for name in ("fakeram7_256x256.lef", "fakeram_256x64.lef")]
+        macros = ("fakeram7_256x256", "fakeram_256x64") if args.macro_places == "rob_rx" else \
+            ("fakeram_256x128", "fakeram_256x64")
+        lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in macros]
         cells = read_lef(lefs)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
@@ -805,10 +861,10 @@ def main():
         check_outline(report, placed, shape)
         check_utilization(report, floorplan, placed, cells, shape, args.filled)
         check_keepouts(report, placed, cells, shape)
-        channel = check_macros(report, placed, cells)
+        channel = check_macros(report, placed, cells, args.macro_places)
         if channel is None:
             raise CheckError("the macros are not at their frozen places, so the pins are not checked")
-        check_pins(report, placed, shape, channel)
+        check_pins(report, placed, shape, channel, None if args.macro_places == "rob_rx" else CORE_CLK_X)
         spares = frozenset()
         if args.spares is not None:
             spares = check_spares(report, placed, cells, args.spares, read_spare_kinds(args.spare_kinds),

@@ -406,14 +406,15 @@ def check_layout(arguments):
     for cell in layout.each_cell():
         if cell.child_cells() == 0 and all(cell.shapes(layer).is_empty() for layer in layout.layer_indexes()):
             empty.append(cell.name)
-    if set(empty) != SRAM_MASTERS:
-        failures.append(f"cells without shapes {sorted(empty)}, expected exactly {sorted(SRAM_MASTERS)}")
+    masters = set(arguments.srams)
+    if set(empty) != masters:
+        failures.append(f"cells without shapes {sorted(empty)}, expected exactly {sorted(masters)}")
     srams = 0
     for instance in top.each_inst():
-        if instance.cell.name in SRAM_MASTERS:
+        if instance.cell.name in masters:
             srams += 1
-    if srams != SRAM_COUNT:
-        failures.append(f"{srams} SRAM instances, expected {SRAM_COUNT}")
+    if srams != arguments.sram_count:
+        failures.append(f"{srams} SRAM instances, expected {arguments.sram_count}")
 
     # Shapes outside the outline
     outline = db.Region(db.Polygon([db.Point(round(x / unit), round(y / unit)) for x, y in polygon]))
@@ -440,7 +441,7 @@ def check_layout(arguments):
     cells = defaultdict(int)
     for instance in top.each_inst():
         name = instance.cell.name
-        cells["SRAM" if name in SRAM_MASTERS else "cell" if "_ASAP7_" in name else "via or other"] += 1
+        cells["SRAM" if name in masters else "cell" if "_ASAP7_" in name else "via or other"] += 1
     notch = outside.area() * unit * unit
     lines = [title("Layout read back"), ""]
     lines.append(f"GDS {arguments.gds}, outline from {arguments.def_file}, read with KLayout.")
@@ -705,6 +706,8 @@ def main():
     layout.add_argument("--gds", required=True)
     layout.add_argument("--def", dest="def_file", required=True)
     layout.add_argument("--top", required=True)
+    layout.add_argument("--srams", nargs="+", default=sorted(SRAM_MASTERS), help="SRAM masters, the only empty cells")
+    layout.add_argument("--sram-count", type=int, default=SRAM_COUNT)
     layout.add_argument("--out", required=True)
 
     timing = commands.add_parser("timing", help="compare the delivered constraints with the source ones")

@@ -30,10 +30,11 @@ report_paths $results/eco_paths_routed.rpt
 # uncertainty: 8 ps aimed at sign-off, and 2 ps for sign-off reading an
 # endpoint worse than this stage does. Over release 1.2's 10,205 endpoints
 # under 20 ps that gap had a 99th percentile of 1.55 ps and a maximum of
-# 3.66 ps (record R08). Release 1.2 aimed at 8 ps here.
+# 3.66 ps (record R08). Release 1.2 aimed at 8 ps here. A layout that has
+# measured its own gap gives its margin in HOLD_MARGIN.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
-set hold_margin 10.0
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10.0}]
 set setup_reserve 40.0 ;# a buffer and its wire at the slow corner, with room
 set out [open $report a]
 puts $out "== hold buffers (margin $hold_margin ps)"

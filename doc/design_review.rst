@@ -750,3 +750,195 @@ port, ``s_axi_rvalid`` through its reset mask (M2); the kit has no
 antenna rules, so the long new wires need no diode; sign-off's equivalence
 check paired the flags' flops, the style B ones holding the inverse, with the
 RTL's registers, and at patience 10 proved every register (R09).
+
+Review of release 1.5
+=====================
+
+Release 1.5 lays release 1.4's function out on release 1.2's outline with
+ten 256x128 macros (plan, Derivative with 256x128 macros). Before its layout
+was accepted, the plan's section and the sections it rests on, the
+derivative's limits, its floorplan script and the wrapper patch went to one
+reviewer with the requirements. The reviewer read the kit's macro views and
+the trial layout's reports, recomputed the plan's figures, and compared the
+trial's final DEF with release 1.2's in small scripts of the reviewer's own
+(cells and registers by region, wire by net class, hold buffers on macro
+inputs, M9 straps over each macro). No layout stage, sign-off check, power
+run or IR analysis was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 16 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - V1
+     - The 0.8 mW left under 59.0 mW is 3.4 % of the standard cells'
+       23.7 mW, and that figure assumes release 1.2's trees and hold
+       buffers. The trial has 1,863 hold buffers against 1,640, 625 tree
+       buffers against 703, and 39 SRAM clock cells against 14, of which
+       10 drivers on wires of up to 88.5 um and 19 delay pads switch in
+       every cycle. It also carries 513 spares and 4 % less signal wire.
+       No power was read on it.
+     - medium
+     - The workload power is read on the trial's final netlist and
+       parasitics, and the table gives the measured standard-cell figure
+       beside the estimate.
+     - sign-off power check on the trial, ``make m128-power-report``
+     - Fixed in the plan (Power): sign-off's workload run on the trial read
+       57.62 mW, with 23.18 mW of standard cells, 12.73 mW of macro Liberty
+       power and the 21.72 mW allowance. The final layout's figure is in R10.
+   * - V2
+     - The early clock was argued for six macros. On the trial the line
+       macros lead the core mean by 46.2 ps on average at SS, against
+       60.9 ps on release 1.2. The taps are chosen against the mean at the
+       tree stage (297.5 ps), which falls to 284.1 ps by the end, so
+       ``g0_line_lo.u_ram0`` went from 43.9 to 35.2 ps. The 30 ps floor is
+       checked at SS only, while hold binds at FF, where the leads are 0.70
+       to 0.87 of those at SS (30.7 ps for that macro). Its inputs are 25
+       of the 28 macro pins behind hold buffers (52 buffers, against one
+       pin on release 1.2), a count that the plan does not give.
+     - medium
+     - The plan gives each macro's lead at SS and FF and the hold buffers
+       on macro inputs. The lead is checked again on the routed database,
+       at FF as well as SS.
+     - hold stage's lead report at both corners, macro input buffers
+       counted on the final DEF
+     - Figures fixed in the plan (Clocks, Hold): the leads at SS and FF and the
+       52 buffers on 28 macro inputs, 46 of them on ``g0_line_lo.u_ram0``.
+       Open: the 30 ps floor is still checked at SS only, and no FF bound was
+       added.
+   * - V3
+     - The IR estimate rests on the grid being the same, but the macros'
+       feed is not. Each 16.72 um line macro is crossed by one M9 strap of
+       one rail (VSS at 122.58, 165.78 and 198.18 um over columns 1, 3 and
+       4, VDD at 149.58 um over column 2) and two of the other, where each
+       256x256 had three of each. That strap's stacks carry 2.34 mW against
+       1.33 mW, 1.76 times, and the macro load rises from 19.00 to
+       21.72 mW. The block's 1.47 % leaves the chip 1.53 % (integration
+       notes, Power and grid), so any rise is taken from the chip.
+     - medium
+     - The IR drop is read on the trial before acceptance, with its worst
+       spot. If a macro sets it, the single-strap rail gets a second strap
+       over each line macro.
+     - sign-off ir check on the trial
+     - Measured: sign-off's IR check on the trial read 1.98 % on VSS at (178.1,
+       121.5) um in the high channel, and 0.92 % on VDD, against 3 % (release
+       1.2: 1.47 %). The plan states where the drop rises. No strap was added.
+   * - V4
+     - The headers close the middle of columns 2 and 3, which form a wall
+       33.44 um wide over the whole height with two row bands of 1.16 um.
+       Half of each bus crosses it: the high halves of both groups' write
+       data with group 1's header (576 bits) going east, and the low halves
+       with group 0's header (576 bits) going to the output stage. The plan
+       argues only for the openings in columns 1 and 4. On the trial 118 of
+       the 133 congested global-route edges lie over that wall, 101 of them
+       in the header band, and the tightest area (101 %) is beside
+       ``g1_header``. The 15.794 um strip holds 1,760 of the output FIFO's
+       2,880 registers (release 1.2: 2,483), and the plan gives no fill for
+       it.
+     - low
+     - The plan states the crossing (M5 to M7 over the macros, at most
+       37.4 um without a buffer) and the strip's fill from the output
+       stage's area (about 1,060 um2 on 3,039 um2 of rows). Setting each
+       header against one line macro would join the two bands into one of
+       about 6.3 um at mid height.
+     - global-route congestion report, output FIFO registers by region on
+       the final DEF
+     - Fixed in the plan (Floorplan): the crossing on M5 to M7, the congestion
+       over the wall, and the east strip's fill. The headers were not moved.
+   * - V5
+     - The channel fill is computed over both channels' rows together and
+       counts five BUFx2 on every macro input. If the store's logic landed
+       in the low channel (8.096 um of rows), that channel would be 96 %
+       full while the stage reads 40.8 % and passes. The trial buffered 28
+       macro inputs, and its channels hold framer logic, write registers
+       and 548 output FIFO registers instead, at 42 % in the low channel
+       and 31 % in the high one.
+     - low
+     - The stage computes and bounds the fill of each channel from the
+       pins that it faces and the trial's content, without the five-buffer
+       term.
+     - floorplan stage report, per channel
+     - Fixed: the floorplan stage computes and bounds each channel's fill (47.9
+       % low, 35.6 % high) with the same estimate as every release.
+   * - V6
+     - The only reason given for a gate per macro is the reuse of the tree
+       stage. The two macros of a wrapper face each other across a channel
+       with their clock pins at one height, and on the trial the two gates
+       of ``g0_line_lo`` stand 3.2 um apart. Their drivers, at y = 168.5
+       and 135.0 um, hang on different tree nets behind four pads and one,
+       over 48 and 89 um of wire, and give leads of 35.2 and 57.0 ps. The
+       shared ``ce``, ``we`` and address nets then take their hold from
+       one macro and their setup from the other.
+     - low
+     - The plan compares one gate per wrapper, between the pair's clock
+       pins with one driver, with the present choice by lead spread, SRAM
+       clock cells and power, or feeds both gates of a wrapper from one
+       tap.
+     - macro leads of the tree stage, SRAM clock cells counted
+     - Stated in the plan (Clocks) with the 35.2 and 57.0 ps leads. One tap for
+       both gates is not tried, since it changes release 1.3's tree stage.
+   * - V7
+     - The skew estimate (25.4 ps) counts registers only. With the ten
+       macro clock pins the ``core_clk`` sinks span 227.1 to 297.4 ps at SS
+       (70.3 ps) and 128.3 to 176.9 ps at FF (48.6 ps), and release 1.2
+       reads 83.6 ps by that count. The plan does not say that the macro
+       pins are left out, or why.
+     - low
+     - The plan defines skew over the registers and gives the macro pins'
+       lead as a planned offset with its own bounds at both corners.
+     - clock tree report of the final layout
+     - Fixed in the plan (Clocks): skew is over registers, and the macro pins
+       are an offset with a floor of 30 ps at SS.
+   * - V8
+     - The estimate reads hold 8 ps at FF. At the same 10 ps aim the 58G
+       grade read 7.7 ps at sign-off (R08), and the gap that the plan
+       quotes (largest 3.66 ps) allows 6.3 ps. The trial's flow reads
+       10.03 ps.
+     - low
+     - The estimate gives about 7.7 ps with no endpoint under 6.3 ps, and
+       the derivative's own gap is read after its first sign-off run.
+     - ``make m128-hold-gap``
+     - Fixed: the gap was measured on the trial (largest +3.86 ps, sign-off 7.3
+       ps at FF), and the derivative's hold stage now aims at 12 ps. The final
+       figure is in R10.
+   * - V9
+     - The 58G grade placed about 1 % of the cells as spares. The tile rule
+       placed 27 groups on the derivative (513 cells, 1.19 % of the 43,149
+       synthesized cells), 18 of them in the east half, which holds 36 %
+       of the cell area (3,186 of 8,881 um2), and 9 in the northwest
+       quarter, which holds 64 %. The plan does not say which rule sets the
+       count, and the layout check takes 27 from what the stage placed, so
+       nothing holds the count to either.
+     - low
+     - The plan names the tile and distance rule as what sets the count and
+       derives 27 groups from the floorplan. The check takes the expected
+       count from the tiles.
+     - ``make m128-check-spares``
+     - Fixed in the plan (Spares and scan): the tile rule sets the count. Open:
+       the layout check holds the make file's 27 and does not derive it from
+       the tiles.
+   * - V10
+     - Several figures do not match the trial's reports: synthesized cells
+       7,057.7 um2 and 43,086 cells (the floorplan and synthesis reports
+       give 7,055.6 um2 and 43,149), ``cfg_clk`` at 290.2 ps with 3.2 ps of
+       skew (290.3 and 3.3 ps), the SLVT share about 12.2 % (5.0 % of
+       standard cells) and the cell area about 8,950 um2 (8,881.1 um2 with
+       the spares).
+     - low
+     - The plan quotes the trial's reports and names the netlist that they
+       come from.
+     - reading of the plan against the trial's reports
+     - Fixed in the plan: figures now come from the derivative's netlist and
+       the trial's reports.
+
+Lesser notes that were taken: the macro estimate (12.79 mW), the allowance
+(21.72 mW) and the total (58.2 mW) add up, as do the channel and strip widths
+and the strap positions in each channel. The trial's signal wire and its
+macro read nets are shorter than release 1.2's (83.9 against 91.3 mm on the
+read data), so the longer way of the low half costs no wire, and the
+global-route overflow fell from 1,476 to 137 tracks.

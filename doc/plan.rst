@@ -690,6 +690,240 @@ Checks
 * Every own check of release 1.3 runs on the ECO's layout. The layout check
   counts used spares apart and holds the unused ones to release 1.3's rules.
 
+Derivative with 256x128 macros (release 1.5)
+--------------------------------------------
+
+A chip of the family takes the block in release 1.2's place on the die, and
+its memory list holds no macro wider than 128 bits. The derivative
+``rob_rx_m128`` keeps release 1.4's function, LOCK_LOST bits included, at
+release 1.2's clocks, ports and outline, and carries spare cells as the 58G
+grade does. Each group's 512-bit line is held in four ``fakeram_256x128``
+(16.72 x 84 um) instead of two ``fakeram7_256x256``, and its headers in one
+``fakeram_256x64`` as before, so the store has ten macros.
+
+Memory wrapper
+~~~~~~~~~~~~~~
+
+The only RTL change is the line wrapper ``sram_256x256``, patched after
+release 1.4's three patches. It keeps its ports, and so the store's logic,
+the scanner and the output stage keep their cycles. Inside, ``u_ram0`` holds
+bits 127:0 and ``u_ram1`` bits 255:128, both on the wrapper's ``ce``, ``we``
+and address.
+
+Each macro has a clock gate of its own (``u_gate0``, ``u_gate1``), opened as
+in release 1.2 in a cycle with an access and in the cycle after a read, and
+both gates share the wrapper's ``read_pending`` flop. We chose a gate per
+macro over one gate for a pair because the tree stage of releases 1.2 and 1.3
+places each gate beside its macro's clock pin and feeds it from a tap of its
+own, and that stage then serves the derivative unchanged. The four extra
+gates and taps cost about 4 um2 and, by release 1.2's power file, under
+0.1 mW, since a tap's driver switches every cycle over a wire of up to 90 um.
+Every macro of a group is clocked in the same cycles either way, so the
+choice does not change the macros' own power.
+
+=============================  ===================  ======  =========  ======
+Macro                          Bits                 Column  Row        Orient
+=============================  ===================  ======  =========  ======
+``g0_line_lo.u_ram0``          line 127:0           1       top        MY
+``g0_line_lo.u_ram1``          line 255:128         2       top        R0
+``g0_line_hi.u_ram0``          line 383:256         3       top        MY
+``g0_line_hi.u_ram1``          line 511:384         4       top        R0
+``g0_header.u_ram``            header 63:0          2       middle     R0
+``g1_header.u_ram``            header 63:0          3       middle     MY
+``g1_line_lo.u_ram0``, ...     as group 0           1 to 4  bottom     as top
+=============================  ===================  ======  =========  ======
+
+Floorplan
+~~~~~~~~~
+
+Every fakeram pin is on the macro's west edge, on M4, so a pin edge must face
+rows, and M4 is horizontal, so a macro turned by 90 degrees would put its pins
+on an edge that M4 cannot leave. The east half is 109.674 um wide inside the
+margin and 220.32 um tall, and the macros take 12,640 um2 of it against
+release 1.2's 12,576 um2. We weighed these arrangements:
+
+* Four columns in two facing pairs (chosen). Columns 1 and 2 face across the
+  low channel, columns 3 and 4 across the high channel, and a strip remains
+  at the east edge. Each channel takes one 256-bit half of both groups. A
+  channel faces half the pins that release 1.2's channel faced, on the same
+  length of edge.
+* Two pairs back to back, pins facing outwards. The western column's pins
+  would face the notch on the bottom row, where there are no rows.
+* Release 1.2's two columns with two 256x128 macros stacked in each place.
+  Four line macros are 336 um tall, over the core's 220.32 um.
+* Line macros in the northwest quarter. The lanes, elastic buffers and
+  framers fill that quarter, and the write and read buses would cross the
+  whole block.
+
+The pairs' channels are 12.096 and 14.904 um. The power grid has M9 straps
+1.2 um wide, VDD and VSS in turn every 5.4 um, and a channel's rows must hold
+one whole strap of each, or the rails there are cut off. A first floorplan
+with two channels of 12.096 um had no VSS strap in the high channel, and the
+grid stage stopped on the cut-off rails. With 12.096 and 14.904 um the low
+channel holds the straps at 133.38 and 138.78 um and the high channel those at
+181.98 and 187.38 um, and the east strip is 15.794 um (release 1.2: one
+channel of 18.252 um and a strip of 24.922 um).
+
+The headers stand in the middle of the inner columns, each facing its
+channel, so that the middle of column 1 stays open for the write buses from
+the framers into the low channel, and the middle of column 4 for the read
+buses from the high channel to the output stage. Between the channels the
+inner columns and the headers form a wall 33.44 um wide with two bands of
+1.16 um of rows, so the high half's write bus and the low half's read bus
+(576 bits each) cross it on M5 to M7, at most 37.4 um without a buffer. On
+the trial 118 of the 133 global-route spots over 100 % lay over that wall,
+and none overflowed. The east strip holds about 1,060 um2 of the output
+stage on 3,039 um2 of rows, and the rest of that stage stands in the middle
+of column 4 and in the high channel. ``core_clk`` keeps release 1.2's pin at
+155.28 um, which now lies over the inner columns.
+
+==============================  ==================  =====================
+Item                            Release 1.2         Derivative
+==============================  ==================  =====================
+macros                          12,576.5 um2 (6)    12,640.3 um2 (10)
+synthesized cells               7,047.8 um2         7,055.6 um2
+utilization over the L          54.0 %              54.2 %
+channels                        18.252 um           12.096 and 14.904 um
+channel fill (ceiling 65 %)     54.0 %              47.9 % low, 35.6 % high
+east strip                      24.922 um           15.794 um
+halo                            2 um                2 um
+==============================  ==================  =====================
+
+The channel fill is the floorplan stage's estimate: half of the store's logic
+and five BUFx2 on each input of the macros that face the channel (631 a
+channel), over that channel's rows. Each channel is held to the 65 % ceiling
+on its own. The synthesized figures are those of the derivative's netlist
+(43,149 cells).
+
+Clocks
+~~~~~~
+
+The tree stage is release 1.3's. The gates come off the clock before the tree
+is built, and each is then hung on the latest ungated ``core_clk`` buffer
+within 90 um that puts its macro's clock pin about 50 ps ahead of the core
+registers' mean arrival at SS. The early clock covers the macros' 55 ps of
+input hold (their 50 ps under the 10 % macro derate) in place of hold
+buffers, and gives the read path the same time back. With ten macros spread
+over four columns the taps are farther apart than release 1.2's six. The
+hold stage requires a lead of 30 ps at SS on every macro.
+
+Skew is taken over the registers, as for every release. The macro clock
+pins are a planned offset with bounds of their own: at least 30 ps ahead of
+the core mean at SS, which the hold stage checks, and within the clock-path
+slew limit. Counted with the macro pins, ``core_clk`` spans 70.3 ps at SS.
+
+The two gates of a line half hang on the taps that each one's macro pin
+chooses, so the two macros of ``g0_line_lo`` lead by 35.2 and 57.0 ps although
+their gates stand 3.2 um apart. One tap for both gates would narrow the spread
+but needs a change to release 1.3's tree stage, which we keep.
+
+A trial of this floorplan through every stage (the flow's own timing, with
+the macro derate on all three masters) gave:
+
+============  ============  ===============  ===============  =========
+Domain        Sinks         Insertion, SS    Skew, SS / FF    Limit
+============  ============  ===============  ===============  =========
+core_clk      8,276         297.4 ps         25.4 / 13.7 ps   350 / 80
+cfg_clk       164           290.2 ps         3.3 / 2.8 ps     350 / 80
+rx_clk0..3    1,112 each    168.0-199.6 ps   5.8-10.6 ps      350 / 80
+============  ============  ===============  ===============  =========
+
+The ten macro clock pins arrive at 227.1 to 248.9 ps at SS (21.8 ps of
+spread, release 1.2: 225.9 to 248.9 ps over six) and 128.3 to 138.2 ps at FF,
+35.2 to 57.0 ps ahead of the core mean at SS and 30.7 to 40.6 ps at FF. The
+flow's register insertion figure is the mean arrival's latest register. The
+sign-off views read 328.8 ps at SS on ``core_clk``.
+
+Hold
+~~~~
+
+The macros' inputs need 55 ps at every corner, which the early clock gives
+on most of them. Hold is tightest at FF, where the leads are 0.7 to 0.87 of
+those at SS. On the trial 28 macro inputs took 52 hold buffers: 25 inputs of
+``g0_line_lo.u_ram0``, whose lead is the smallest (35.2 ps at SS, 30.7 ps at
+FF), with 46 buffers, and 3 of ``g0_header``. Release 1.2 needed one.
+
+The hold stage is release 1.3's. It aimed at 10 ps in the flow's timing over
+the constraints' own 8 ps of hold uncertainty (record R08: the gap between
+the flow's and sign-off's hold per endpoint had a 99th percentile of 1.55 ps
+on release 1.2 and 1.98 ps on the grade, and at most 3.66 ps). On the
+trial's first sign-off run sign-off read 7.3 ps at FF, under our own 8 ps,
+and its gap over 10,147 endpoints was -8.42 to +3.86 ps with a 99th
+percentile of 2.37 ps (``make m128-hold-gap``). The derivative's hold stage
+therefore aims at 12 ps (8 ps and the largest gap), which added 275 hold
+buffers on the routed database. The trial placed 1,351 hold buffers at the
+tree stage and 783 on the routed database, against 1,640 in all on release
+1.2.
+
+Power
+~~~~~
+
+The three macro views have the same Liberty power, 1.345 pJ on each clock
+edge and 128.9 uW of leakage, whatever their size, so the macros' Liberty
+power follows the number of macros clocked in each cycle. Every macro of a
+group is clocked in the same cycles. From release 1.2's workload run (record
+R07), per macro 1.066 mW internal and 0.129 mW leakage, and 0.841 mW on the
+read data nets, which the same bits drive in both:
+
+=======================================  ===========  ============
+Group                                    Release 1.2  Estimate
+=======================================  ===========  ============
+macro Liberty power                      8.01 mW      12.79 mW
+macro allowance (limits)                 19.00 mW     21.72 mW
+standard cells                           23.61 mW     23.7 mW
+total                                    50.62 mW     58.2 mW
+limit                                    59.0 mW      59.0 mW
+=======================================  ===========  ============
+
+The standard cells' estimate adds the four gates and taps and the LOCK_LOST
+logic to release 1.2's, and assumes the same trees and hold buffers. That
+leaves 0.8 mW, so the standard cells may not grow, and no spare may switch:
+every spare input is tied. The trial's first sign-off run read 57.62 mW:
+12.73 mW of macro Liberty power, 23.18 mW of standard cells and the
+21.72 mW allowance. Its trees are smaller than release 1.2's (676 buffers,
+3.78 mW) and its 1,863 hold buffers take 0.29 mW, against 0.25 mW. Gating a line macro apart from its header would
+save power only if some access used part of a line, and none does. IR drop
+was 1.47 % on release 1.2 with 6 macros. The grid is the same, but each
+16.72 um line macro is crossed by one M9 strap of one supply where a 256x256
+had three of each, and that strap carries 2.34 mW against 1.33 mW, so we
+expect the worst drop at a line macro and somewhat above release 1.2's.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+Spares are release 1.3's stage on the derivative's placement: groups on a
+grid of 6 x 6 tiles, every cell within 30 um of a group's centre and every
+spare within 5 um of its own, tied inputs, open outputs, held from repair.
+The count follows from the tiles: every tile whose rows fill at least 10 %
+of it gets a group. The derivative's channels, east strip and open middle
+columns give 27 such tiles against release 1.3's 23, so the trial placed 27
+groups (513 cells, 62.6 um2, 1.19 % of the 43,149 synthesized cells). The
+layout check holds the group count of the make file, 27, and the stage's
+distance rules. The scan chains are stitched again along the
+tree, one domain to a chain, as in release 1.3.
+
+Estimates
+~~~~~~~~~
+
+==================================  ===============  ============================
+Target                              Limit            Estimate
+==================================  ===============  ============================
+power, workload (TT)                59.0 mW          58.2 mW
+standard cell area with spares      9,200 um2        about 8,900 um2
+exceptions, endpoints               14, 5,500        14, about 5,452
+die                                 49,762 um2       49,761.7 um2 (kept)
+workload run                        13,000 ns        13,700 ns
+throughput, drain, latency          300, 950, 8      release 1.4's figures
+setup and hold at sign-off          0 ps             met; hold 8 ps at FF with 12 ps aimed
+insertion, skew                     350, 80 ps       297 ps, 25 ps (core_clk)
+clock-path slew                     70 ps            under 70 ps
+SLVT share of instances             35 %             about 5 %
+Gray buses                          600, 60 ps       as release 1.2
+IR drop                             3 %              about 1.5 %
+==================================  ===============  ============================
+
+Record R10 compares these with the result.
+
 Lanes
 =====
 

@@ -9,6 +9,8 @@ include eco/eco.mk
 include lp/lp.mk
 include g58/g58.mk
 include eco/metal/metal.mk
+include eco/metal/picture.mk
+include m128/m128.mk
 include flow/hold_gap.mk
 include tests/formal/formal.mk
 
@@ -25,16 +27,52 @@ CI_DIR  := build/ci
 # the layout through placement, the equivalence of the placed netlist with the RTL, the early
 # sign-off on the placed DEF, the floorplan and scan targets, and the documents. The function
 # checks of release 1.2's patched copy and the proof of its SRAM clock gates run as well, the
-# 58G grade's function checks on its patched copy and its early sign-off on its placed DEF, and
+# 58G grade's function checks on its patched copy and its early sign-off on its placed DEF,
 # release 1.4's function checks on its patched copy, its LOCK_LOST runs on release 1.3's RTL,
-# which must fail, and the mutants of its change.
-.PHONY: test function early equiv-place constraints-place doc-check
-test: doc-check function mutant-proofs eco-function eco-restart-base eco-mutants lp-function sram-gate-proof \
-  place constraints-place equiv-place early check-layout g58-function g58-early metal-function \
-  metal-lock-lost-base metal-mutants
+# which must fail, and the mutants of its change, and for release 1.5 the comparison of its
+# sources with release 1.4's, its function checks on its patched copy, the model check of the
+# 256x128 macro model, the SRAM gate proof of its wrapper, the mutants of its change and its
+# early sign-off on its placed DEF.
+#
+# The checks run in five chains side by side, each chain one check at a time, and every function
+# run of the sign-off command takes CI_FUNCTION_JOBS cores. A failing check fails its chain and
+# the chains go on. The patched copies are made before the chains start, and every chain's make
+# holds them (-o), because two makes that check one copy at once can both rewrite its sums file
+# and start the copy again under a running check. The checks on release 1.0's placed database
+# stay in one chain for the same reason, since the constraint and equivalence checks run makes of
+# their own on it.
+FUNCTION_JOBS    ?=
+FUNCTION_CORES    = $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS))
+CI_FUNCTION_JOBS ?= 4
+
+CI_CHAIN_1 := function lp-function
+CI_CHAIN_2 := eco-function g58-function
+CI_CHAIN_3 := metal-function m128-function
+CI_CHAIN_4 := place constraints-place equiv-place early check-layout g58-early m128-early
+CI_CHAIN_5 := doc-check mutant-proofs sram-gate-proof m128-source-diff m128-model-check m128-model-check-fault \
+  m128-sram-gate-proof m128-mutants eco-restart-base eco-mutants metal-lock-lost-base metal-mutants
+CI_CHAINS  := $(addprefix ci-chain-,1 2 3 4 5)
+CI_SOURCES := $(ECO_SRC)/applied $(LP_SRC)/applied $(G58_SRC)/applied $(METAL_SRC)/applied $(M128_SRC)/applied
+
+.PHONY: test ci-sources $(CI_CHAINS) function early equiv-place constraints-place doc-check
+test:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_CHAINS)) --output-sync=target FUNCTION_JOBS=$(CI_FUNCTION_JOBS) \
+	  $(CI_CHAINS) || status=1; \
+	echo "ci: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+ci-sources: $(CI_SOURCES)
+
+$(CI_CHAINS): ci-chain-%: ci-sources
+	@status=0; for target in $(CI_CHAIN_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(addprefix -o ,$(CI_SOURCES)) $$target; then result=passed; else result=FAILED; status=1; fi; \
+	  echo "ci: chain $*, $$target $$result in $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run $(CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 constraints-place: place
 	mkdir -p $(CI_DIR)
@@ -58,31 +96,33 @@ doc-check:
 
 # SIGN-OFF
 # Rebuilds release 1.0's layout to GDS and signs it off, then the functional
-# ECO of release 1.1 on it, release 1.2's layout, the 58G grade's and the
-# metal ECO of release 1.4 on the grade's, each to GDS with its views. The
-# scan shift through the routed netlist, the four-state reset check and the
-# project's own reports run on the layouts of releases 1.1 to 1.4, and the
-# sign-off command on all five. The layouts are built first, since each
-# configuration's frozen table reads the one before it. Releases 1.0, 1.1 and
-# 1.2 then form one chain of checks and releases 1.3 and 1.4 another, since
-# release 1.4's reports read release 1.3's sign-off run, and make -j runs the
-# two side by side. Each chain holds one sign-off run at a
-# time, on SIGNOFF_JOBS jobs, since five runs at once ran out of the
-# machine's 47 GB. Every check runs, and the target fails if any did.
-# SIGNOFF_FLAGS=--record writes the ECO's rows of runs/signoff.csv,
-# LP_SIGNOFF_FLAGS those of release 1.2, G58_SIGNOFF_FLAGS those of the grade,
-# METAL_SIGNOFF_FLAGS those of release 1.4 and BASE_SIGNOFF_FLAGS those of
+# ECO of release 1.1 on it, release 1.2's layout, the 58G grade's, the metal
+# ECO of release 1.4 on the grade's and the derivative of release 1.5, each to
+# GDS with its views. The scan shift through the routed netlist, the
+# four-state reset check and the project's own reports run on the layouts of
+# releases 1.1 to 1.5, and the sign-off command on all six. The layouts are
+# built first, since each configuration's frozen table reads the one before
+# it. Releases 1.0, 1.1 and 1.2 then form one chain of checks, releases 1.3
+# and 1.4 a second, since release 1.4's reports read release 1.3's sign-off
+# run, and release 1.5 a third, and make -j runs the three side by side. Each
+# chain holds one sign-off run at a time, on SIGNOFF_JOBS jobs, since five
+# runs at once ran out of the machine's 47 GB. Every check runs, and the
+# target fails if any did. SIGNOFF_FLAGS=--record writes the ECO's rows of
+# runs/signoff.csv, LP_SIGNOFF_FLAGS those of release 1.2, G58_SIGNOFF_FLAGS
+# those of the grade, METAL_SIGNOFF_FLAGS those of release 1.4,
+# M128_SIGNOFF_FLAGS those of release 1.5 and BASE_SIGNOFF_FLAGS those of
 # release 1.0.
 SIGNOFF_FLAGS ?=
 BASE_SIGNOFF_FLAGS ?=
 LP_SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-chain-1 signoff-chain-2 base-release eco-release base-signoff instance-report lp-signoff
+.PHONY: signoff signoff-chain-1 signoff-chain-2 signoff-chain-3 base-release eco-release base-signoff instance-report \
+  lp-signoff
 signoff:
-	$(MAKE) gds eco-gds lp-gds g58-gds
+	$(MAKE) gds eco-gds lp-gds g58-gds m128-gds
 	$(MAKE) metal-gds
-	$(MAKE) -k signoff-chain-1 signoff-chain-2
+	$(MAKE) -k signoff-chain-1 signoff-chain-2 signoff-chain-3
 
 signoff-chain-1:
 	status=0; \
@@ -96,6 +136,8 @@ signoff-chain-2:
 	$(MAKE) g58-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	exit $$status
+
+signoff-chain-3: m128-signoff
 
 # Release 1.0 and its path excerpts.
 base-release: gds

@@ -240,7 +240,7 @@ eco-picture: $(ECO_PNR_DIR)/final.odb
 # SIGN-OFF OF THE ECO
 .PHONY: eco-signoff eco-function eco-path-report
 eco-function: $(ECO_SRC)/applied
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function
+	$(SIGNOFF) run $(ECO_CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function
 
 eco-path-report:
 	mkdir -p $(ECO_REPORT_DIR)

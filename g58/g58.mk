@@ -123,7 +123,7 @@ endif
 # FUNCTION CHECKS
 .PHONY: g58-function g58-early
 g58-function: $(G58_SRC)/applied
-	$(SIGNOFF) run $(G58_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/g58_function
+	$(SIGNOFF) run $(G58_CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/g58_function
 
 g58-early: $(G58_PNR_DIR)/place.odb
 	$(SIGNOFF) run $(G58_CONFIG) --early $(G58_PNR_DIR)/place.def --out $(CI_DIR)/g58_early

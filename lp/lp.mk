@@ -186,7 +186,7 @@ lp-picture: $(LP_PNR_DIR)/final.odb
 # FUNCTION CHECKS AND SIGN-OFF
 .PHONY: lp-function lp-path-report
 lp-function: $(LP_SRC)/applied
-	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lp_function
+	$(SIGNOFF) run $(LP_CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lp_function
 
 lp-path-report:
 	mkdir -p $(LP_REPORT_DIR)

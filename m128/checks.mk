@@ -109,15 +109,19 @@ m128-path-report:
 
 # SLACK BY CLASS
 # As for the grade, in both modes at every corner on the final DEF, with the
-# run's extracted parasitics and Liberty copies.
-M128_CLASS_DIR  := $(M128_REPORT_DIR)/classes
-M128_CLASS_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(M128_CLASS_DIR)/$(mode)_$(corner).tsv))
+# run's extracted parasitics and Liberty copies. Record R10 reads release
+# 1.2's layout the same way, with M128_CLASS_DEF, M128_CLASS_MACROS,
+# M128_CLASS_DIR and M128_SIGNOFF_DIR set to its files.
+M128_CLASS_DEF    ?= $(M128_PNR_DIR)/final.def
+M128_CLASS_MACROS ?= $(M128_MACROS)
+M128_CLASS_DIR    ?= $(M128_REPORT_DIR)/classes
+M128_CLASS_RUNS   := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(M128_CLASS_DIR)/$(mode)_$(corner).tsv))
 
 define m128_class_session
 $(M128_CLASS_DIR)/$(1)_$(2).tsv: FORCE
-	@$$(call m128_present,$(M128_PNR_DIR)/final.def $(M128_SIGNOFF_DIR)/parasitics/$(2).spef)
+	@$$(call m128_present,$(M128_CLASS_DEF) $(M128_SIGNOFF_DIR)/parasitics/$(2).spef)
 	@mkdir -p $$(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(M128_MACRO_FLAG) REPORT_THREADS=2 REPORT_DEF=$(M128_PNR_DIR)/final.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(M128_CLASS_MACROS)" REPORT_THREADS=2 REPORT_DEF=$(M128_CLASS_DEF) \
 	  REPORT_CORNER=$(2) REPORT_SDC=constraints/$(1).sdc REPORT_PARASITICS=$(M128_SIGNOFF_DIR)/parasitics/$(2).spef \
 	  REPORT_LIBERTY=$(M128_SIGNOFF_DIR)/liberty$(abspath $(PLATFORM_DIR))/lib/NLDM REPORT_OUT=$$@ \
 	  $(OPENROAD) -no_splash -no_init -exit flow/reports/slack_classes.tcl > $$(basename $$@).log 2>&1 \

@@ -49,7 +49,7 @@ endif
 
 # FUNCTION CHECKS
 metal-function: $(METAL_SRC)/applied
-	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/metal_function
+	$(SIGNOFF) run $(METAL_CONFIG) $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/metal_function
 
 # LAYOUT STAGE
 # Runs again when the start database, a script or the settings change in

@@ -3,6 +3,11 @@ FORMAL_DIR  := build/formal
 SBY         ?= sby
 FORMAL_JOBS ?= 2
 
+# sby joins the job server named in MAKEFLAGS and can wait there for a token
+# that never comes under make -j, so the proofs run without make's variables
+# and take FORMAL_JOBS processes of their own.
+mutant-proofs sram-gate-proof: SBY := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY)
+
 BUFFER_TASKS := restart_empty:PASS after_restart_empty:PASS restart_unlocked:PASS head_holds:PASS \
                 free_clocks_after_restart:FAIL cover:PASS
 DESKEW_TASKS := mutant7:PASS mutant99:PASS restart_b:PASS \

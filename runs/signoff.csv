@@ -67,6 +67,23 @@ rob_rx_lp,setup_slack_ns,0.062064
 rob_rx_lp,synth_cells,42985
 rob_rx_lp,timed_endpoints,55358
 rob_rx_lp,wire_length_um,556716
+rob_rx_m128,bench_cycles,14579
+rob_rx_m128,bench_drain_pkts_per_kcycle,996.1
+rob_rx_m128,bench_release_latency_cycles,6
+rob_rx_m128,bench_sustained_pkts_per_kcycle,303
+rob_rx_m128,cell_area_um2,8901.15
+rob_rx_m128,core_area_um2,48802.6
+rob_rx_m128,die_area_um2,49761.7
+rob_rx_m128,excepted_endpoints,5448
+rob_rx_m128,exceptions,14
+rob_rx_m128,hold_slack_ns,0.008966
+rob_rx_m128,max_delays_ns,0.6
+rob_rx_m128,period_ns,0.941176
+rob_rx_m128,power_mw,57.6613
+rob_rx_m128,setup_slack_ns,0.054747
+rob_rx_m128,synth_cells,43149
+rob_rx_m128,timed_endpoints,55462
+rob_rx_m128,wire_length_um,531502
 rob_rx_metal,bench_cycles,14579
 rob_rx_metal,bench_drain_pkts_per_kcycle,996.1
 rob_rx_metal,bench_release_latency_cycles,6

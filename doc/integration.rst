@@ -128,6 +128,45 @@ Its sign-off run passed every check (R09).
   release 1.3 would see the flags in ``s_axi_rdata[11:8]`` and must be made
   again from release 1.4's netlist.
 
+Release 1.5, the derivative with 256x128 macros
+===============================================
+
+Release 1.5 is release 1.4's function laid out anew for a chip whose memory
+list holds no macro wider than 128 bits, at release 1.2's clocks, ports, pins,
+pin order and outline (rob_rx plan, Derivative with 256x128 macros; record
+R10). It takes release 1.2's place on the die. Clocks, port budgets, latency
+and the register map are those of release 1.2, with release 1.4's LOCK_LOST
+bits in OVERFLOW[11:8] (rob_rx interface notes, Status). Its views are made
+by ``make m128-views`` in ``build/m128/views`` and replace release 1.2's one
+for one, per mode and corner. Its sign-off run passed every check (R10).
+
+* Macros. The block holds eight ``fakeram_256x128`` and two
+  ``fakeram_256x64``, all in the east half, and the chip's memory list must
+  carry both masters. Each group's line is held in four 256x128 macros and its
+  headers in one 256x64, and each macro has a clock gate of its own. The
+  macro instances are ``u_store.gN_line_lo.u_ram0`` and ``u_ram1``,
+  ``gN_line_hi.u_ram0`` and ``u_ram1`` and ``gN_header.u_ram``. The abstract
+  (``rob_rx.lef``) keeps release 1.2's size, pins and layers.
+* Power. The workload run reads 57.66 mW at TT: 23.21 mW of standard cells,
+  12.73 mW of macro Liberty power and an allowance of 2.34 mW for each
+  256x128 and 1.5 mW for each 256x64 macro (21.72 mW). Release 1.2 read
+  50.62 mW. The macro figures rest on the kit's views, under the same caveat
+  as for release 1.2. Static IR drop is 1.98 % on VSS (release 1.2: 1.47 %),
+  at the high channel between the macro columns.
+* Timing. Setup is +54.7 ps at SS and hold +8.97 ps at FF in both modes. The
+  outputs meet with +100.3 ps and ``out_ready`` with +75.4 ps at SS, the lane
+  inputs with +544.2 ps and the AXI inputs with +571.8 ps. ``core_clk`` has
+  328.8 ps of insertion and 29.1 ps of skew at SS (196.9 and 15.4 ps at FF),
+  and the ten SRAM clock pins lead its register mean by 43.5 to 65.9 ps at SS.
+* Spare cells. 27 groups of 19 cells (513), of the kinds of the 58G grade,
+  every input tied to the group's ``TIELOx1`` and every output open, with
+  names ``spare_gNN_*``. The 54 spare flops have their clock pins tied low
+  and stand in the views as unclocked register pins. A later fix in the metal
+  layers can use them as release 1.4 used the grade's.
+* Scan. 20 chains as before, stitched again along the derivative's tree, one
+  domain to a chain, 12,888 flops. The chain lengths are in
+  ``build/m128/pnr/scan_chains.rpt``.
+
 Changes in release 1.2
 ======================
 

@@ -122,8 +122,8 @@ Address             Name           Access  Reset       Fields
 0x008               LINK_STATUS    RO      0           link 0: [0] deskewed, [1] lane B leads, [4:2] skew;
                                                        link 1: [16], [17], [20:18]
 0x00C               OVERFLOW       RW1C    0           [3:0] sticky elastic buffer overflow per lane,
-                                                       [11:8] LOCK_LOST, sticky lock loss per lane (release
-                                                       1.4 only)
+                                                       [11:8] LOCK_LOST, sticky lock loss per lane
+                                                       (releases 1.4 and 1.5)
 0x010               WINDOW_CMD     WO      none        [4:0] context, [7] force, [19:8] new head,
                                                        [31:20] expected head
 0x014               WINDOW_STATUS  RO      0           [0] busy, [2:1] last result, [15:8] packets discarded
@@ -165,7 +165,7 @@ Status
   core's one-cycle pulse is stretched to two core cycles so that a
   ``cfg_clk`` edge sees it. The bit stays set until a write of 1 to it with
   ``s_axi_wstrb[0]`` high, or a cfg reset. A core reset does not clear it.
-* A LOCK_LOST bit (OVERFLOW[11:8], release 1.4 only) is set in every
+* A LOCK_LOST bit (OVERFLOW[11:8], releases 1.4 and 1.5) is set in every
   ``cfg_clk`` cycle in which its lane's lock, as LANE_STATUS[3:0] reads it,
   is 0, and shows in a read from the next cycle on. It stays set until a write
   of 1 to it with ``s_axi_wstrb[1]`` high acts in a cycle in which
@@ -257,7 +257,7 @@ register access during a core reset            Served. Counters, LINK_STATUS, LA
                                                WINDOW_CMD is refused with SLVERR.
 register access during a lane reset            Served. The lane's lock bit reads 0 within three ``cfg_clk`` cycles.
 OVERFLOW clear and a new overflow              The bit stays set.
-LOCK_LOST clear while the lane is unlocked     The bit stays set (release 1.4).
+LOCK_LOST clear while the lane is unlocked     The bit stays set (releases 1.4 and 1.5).
 ``out_ready`` low for long                     ``out_valid`` and ``out_data`` hold. The FIFO fills, picks stop, and the
                                                store goes on accepting every packet inside its window. Packets beyond a
                                                context's window are dropped as window. When ``out_ready`` rises the

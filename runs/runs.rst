@@ -38,8 +38,13 @@ r09 layout 3, working build             8abeb72  sign-off (b)  +52.5    0      +
 r09 layout 3, patience 10               b9e2994  sign-off      +52.5    0      +7.7   0         0      8,828
 r09 layout 3, --release, patience 10    67a4055  release run   +52.5    0      +7.7   0         0      8,828
 r09 make signoff, clean checkout        67a4055  sign-off      +52.5    0      +7.7   0         0      8,828
+r10 trial 1, no 256x128 macro derate    none     layout only   +91.4    0      +10.0  0         n/a    n/a
+r10 trial 2, hold aim 10 ps             none     sign-off (c)  +54.7    0      +7.3   0         0      8,881
+r10 final, hold aim 12 ps, --record     bbeabad  sign-off      +54.7    0      +9.0   0         0      8,901
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
 
 (a) Every check but the equivalence check, which was stopped when layout 3
 replaced the layout. (b) ``SIGNOFF OPEN``: the equivalence check undecided
-at patience 3, as listed then.
+at patience 3, as listed then. (c) ``SIGNOFF FAIL`` on the frozen check,
+which lacked release 1.2's macro view, and on the record, which had no rows
+yet.

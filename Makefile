@@ -34,29 +34,36 @@ CI_DIR  := build/ci
 # 256x128 macro model, the SRAM gate proof of its wrapper, the mutants of its change and its
 # early sign-off on its placed DEF.
 #
-# The checks run in five chains side by side, each chain one check at a time, and every function
-# run of the sign-off command takes CI_FUNCTION_JOBS cores. A failing check fails its chain and
-# the chains go on. The patched copies are made before the chains start, and every chain's make
-# holds them (-o), because two makes that check one copy at once can both rewrite its sums file
-# and start the copy again under a running check. The checks on release 1.0's placed database
-# stay in one chain for the same reason, since the constraint and equivalence checks run makes of
-# their own on it.
+# The formal proofs and the mutants of release 1.5 run first, side by side, and the other checks
+# then in five chains side by side, each chain one check at a time, with CI_FUNCTION_JOBS cores
+# for every function run of the sign-off command. The proofs run alone because their time-outs
+# are wall-clock times, which the function runs' load can reach. A failing check fails its chain
+# and the chains go on. The patched copies are made first, and every check's make holds them
+# (-o), because two makes that check one copy at once can both rewrite its sums file and start
+# the copy again under a running check. The checks on release 1.0's placed database stay in one
+# chain for the same reason, since the constraint and equivalence checks run makes of their own
+# on it.
 FUNCTION_JOBS    ?=
 FUNCTION_CORES    = $(if $(FUNCTION_JOBS),-j $(FUNCTION_JOBS))
 CI_FUNCTION_JOBS ?= 4
 
+CI_PROOFS  := m128-mutants mutant-proofs m128-sram-gate-proof sram-gate-proof
 CI_CHAIN_1 := function lp-function
 CI_CHAIN_2 := eco-function g58-function
 CI_CHAIN_3 := metal-function m128-function
 CI_CHAIN_4 := place constraints-place equiv-place early check-layout g58-early m128-early
-CI_CHAIN_5 := doc-check mutant-proofs sram-gate-proof m128-source-diff m128-model-check m128-model-check-fault \
-  m128-sram-gate-proof m128-mutants eco-restart-base eco-mutants metal-lock-lost-base metal-mutants
+CI_CHAIN_5 := doc-check m128-source-diff m128-model-check m128-model-check-fault eco-restart-base eco-mutants \
+  metal-lock-lost-base metal-mutants
 CI_CHAINS  := $(addprefix ci-chain-,1 2 3 4 5)
 CI_SOURCES := $(ECO_SRC)/applied $(LP_SRC)/applied $(G58_SRC)/applied $(METAL_SRC)/applied $(M128_SRC)/applied
+CI_MAKE     = $(MAKE) --no-print-directory $(addprefix -o ,$(CI_SOURCES))
 
-.PHONY: test ci-sources $(CI_CHAINS) function early equiv-place constraints-place doc-check
+.PHONY: test ci-sources $(addprefix ci-proof-,$(CI_PROOFS)) $(CI_CHAINS) function early equiv-place \
+  constraints-place doc-check
 test:
 	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PROOFS)) --output-sync=target $(addprefix ci-proof-,$(CI_PROOFS)) \
+	  || status=1; \
 	$(MAKE) --no-print-directory -k -j $(words $(CI_CHAINS)) --output-sync=target FUNCTION_JOBS=$(CI_FUNCTION_JOBS) \
 	  $(CI_CHAINS) || status=1; \
 	echo "ci: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
@@ -64,10 +71,16 @@ test:
 
 ci-sources: $(CI_SOURCES)
 
+$(addprefix ci-proof-,$(CI_PROOFS)): ci-proof-%: ci-sources
+	@start=$$(date +%s); \
+	if $(CI_MAKE) $*; then result=passed; else result=FAILED; fi; \
+	echo "ci: proofs, $* $$result in $$(( $$(date +%s) - start )) s"; \
+	[ $$result = passed ]
+
 $(CI_CHAINS): ci-chain-%: ci-sources
 	@status=0; for target in $(CI_CHAIN_$*); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $(addprefix -o ,$(CI_SOURCES)) $$target; then result=passed; else result=FAILED; status=1; fi; \
+	  if $(CI_MAKE) $$target; then result=passed; else result=FAILED; status=1; fi; \
 	  echo "ci: chain $*, $$target $$result in $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
 

@@ -16,7 +16,7 @@ M128_MODEL_FAULTS    := $(sort $(patsubst tests/models/fakeram_256x128_%.patch,%
 # error (time-out, crash or no closing line).
 # $(call m128_model_run,LOG,MODEL,SEED)
 define m128_model_run
-mkdir -p $(dir $(1)); status=0; start=$$(date +%s%N); \
+mkdir -p $$(dirname $(1)); status=0; start=$$(date +%s%N); \
 timeout $(M128_MODEL_WALL) $(SIM_RUN) $(SIM_SEED) $(3) $(M128_MODEL_REFERENCE) $(2) $(M128_MODEL_BENCH) \
   $(SIM_TOP) fakeram_256x128_check_tb +cycles=$(M128_MODEL_CYCLES) > $(1) 2>&1 || status=$$?; \
 elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); last=$$(tail -1 $(1)); \

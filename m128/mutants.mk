@@ -118,7 +118,7 @@ $(M128_MUTANT_DIR)/%/verdict: $(M128_MUTANT_DIR)/%/bench $(M128_MUTANT_PROOF)
 	fi; \
 	start=$$(date +%s); verdict=survived; by=-; \
 	for task in line edges; do \
-	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY) -f -j 1 --prefix $(@D)/gate $(@D)/gate.sby $$task > $(@D)/gate_$$task.log 2>&1; \
+	  timeout -k 30 1200 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY) -f -j 1 --prefix $(@D)/gate $(@D)/gate.sby $$task > $(@D)/gate_$$task.log 2>&1; \
 	  proof=missing; if [ -f $(@D)/gate_$$task/status ]; then read proof code seconds < $(@D)/gate_$$task/status; fi; \
 	  case $$proof in \
 	    PASS) ;; \

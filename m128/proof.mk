@@ -18,9 +18,12 @@ M128_SRAM_GATE_TASKS   := line:PASS header:PASS enable_ce0:FAIL enable_ce1:FAIL 
 
 # sby joins the job server named in MAKEFLAGS and hung waiting for a token
 # under make -j2, so it runs without make's variables and takes its own
-# FORMAL_JOBS processes.
+# FORMAL_JOBS processes. The tasks' time-outs are wall-clock times, which a
+# loaded machine reached, so they are set well above the 43 s of a quiet run.
+# Once sby hung after a task's time-out with a finished child, so the whole
+# run is bounded too, and a run that is cut off leaves no status and fails.
 .PHONY: m128-sram-gate-proof
-m128-sram-gate-proof: SBY := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY)
+m128-sram-gate-proof: SBY := timeout -k 30 1800 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SBY)
 
 m128-sram-gate-proof: $(M128_SRC)/applied $(M128_SRAM_GATE_MUTANTS)
 	rm -rf $(FORMAL_DIR)/m128_sram_gate_*

@@ -22,8 +22,8 @@ negative: expect FAIL
 cover: mode cover
 cover: depth 8
 multiclock on
-~edge_model: timeout 120
-edge_model: timeout 30
+~edge_model: timeout 600
+edge_model: timeout 300
 
 [engines]
 proof: abc pdr

@@ -98,7 +98,9 @@ m128-hold-gap`` on it gave a gap between the hold stage's view and sign-off's
 of -8.42 to +3.86 ps over 10,147 endpoints, with a 99th percentile of
 2.37 ps. The hold stage's margin became 12 ps (8 ps and the largest gap,
 ``HOLD_MARGIN`` in ``m128/m128.mk``). That added 275 hold buffers and brought
-sign-off's hold to +8.97 ps in both modes, with setup unchanged. Every other
+sign-off's hold to +8.97 ps in both modes, with setup unchanged. On the final
+layout the gap over 9,885 endpoints is again at most +3.86 ps, with a 99th
+percentile of 2.34 ps (``make m128-hold-gap``). Every other
 stage of the final layout is the trial's, and the trial went through the
 flow's gate at global route without overflow (0 edges short of tracks, 137
 tracks over on 133 edges against release 1.2's 1,476 on 1,095).
@@ -123,6 +125,10 @@ with 29 checks passed in 2,013 s::
     setup_slack_ns=0.054747 hold_slack_ns=0.008966 timed_endpoints=55462 exceptions=14
     excepted_endpoints=5448
   SIGNOFF PASS rob_rx_m128: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/rob_rx_m128.toml --release`` on the same build at
+commit fa5dd7b ended ``SIGNOFF PASS`` with 30 checks passed, the release bars
+met and the record compared (19 of 19), in 3,519 s.
 
 The sign-off command's mutants of the whole design left the same survivors
 as the earlier releases (7, 19, 23, 98 and 99, in the elastic buffers and

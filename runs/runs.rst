@@ -41,6 +41,7 @@ r09 make signoff, clean checkout        67a4055  sign-off      +52.5    0      +
 r10 trial 1, no 256x128 macro derate    none     layout only   +91.4    0      +10.0  0         n/a    n/a
 r10 trial 2, hold aim 10 ps             none     sign-off (c)  +54.7    0      +7.3   0         0      8,881
 r10 final, hold aim 12 ps, --record     bbeabad  sign-off      +54.7    0      +9.0   0         0      8,901
+r10 final, --release                    fa5dd7b  release run   +54.7    0      +9.0   0         0      8,901
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
 
 (a) Every check but the equivalence check, which was stopped when layout 3

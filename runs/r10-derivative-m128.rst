@@ -220,6 +220,26 @@ pointer buses (99.5 ps and 9.8 ps of spread at worst, u_eb1 at SS, against
 600 and 60 ps; every other crossing at most 164.1 ps), utilization, and the
 views read back (``make m128-views``, 15 min).
 
+CI
+--
+
+CI runs the formal proofs and the derivative's mutants first, side by side,
+then the other checks in five chains side by side, with four cores for each
+function run of the sign-off command. A dry run of ``.ci/run`` in a clean
+clone of commit 5087c63 with an empty HOME passed in 2,693 s (44.9 minutes)
+while the sign-off runs of releases 1.2 to 1.4 of a clean ``make -j4 signoff``
+ran beside it::
+
+  ci: proofs, m128-mutants passed in 245 s
+  ci: chain 3, metal-function passed in 1275 s
+  ci: chain 3, m128-function passed in 1171 s
+  ci: chain 4, m128-early passed in 394 s
+  ci: 2693 s, passed
+
+A first dry run of the chains found that the model check did not make its
+folder on a clean build and that the derivative's proof time-outs were too
+short under load; both were mended before this run.
+
 Open
 ----
 

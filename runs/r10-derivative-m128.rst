@@ -220,6 +220,33 @@ pointer buses (99.5 ps and 9.8 ps of spread at worst, u_eb1 at SS, against
 600 and 60 ps; every other crossing at most 164.1 ps), utilization, and the
 views read back (``make m128-views``, 15 min).
 
+Clean run
+---------
+
+``make -j4 signoff`` from a clean checkout of commit bbeabad, beside the lock,
+with an empty build folder, rebuilt the six layouts. Every synthesized
+netlist and final DEF is byte-identical to the working build's (sha256). The
+chains of releases 1.0 to 1.2 and of release 1.5 passed::
+
+  SIGNOFF PASS rob_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_m128: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The make took 154 minutes and failed on the third chain alone: the grade's
+sign-off run was killed by the kernel for want of memory while a CI dry run
+and the ``--release`` run of the derivative ran beside the three chains. The
+rest of that chain was stopped, and ``make signoff-chain-2`` was run again in
+the same clean build, beside the two other chains, for 135 minutes::
+
+  SIGNOFF PASS rob_rx_58g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run of rob_rx_metal held the directed LOCK_LOST bench as an extra bench,
+which ran and passed in its coverage and mutant checks. From the clean
+checkout to the last check took 3 hours 25 minutes, and every own check of
+the rerun passed.
+
 CI
 --
 

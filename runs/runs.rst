@@ -42,10 +42,12 @@ r10 trial 1, no 256x128 macro derate    none     layout only   +91.4    0      +
 r10 trial 2, hold aim 10 ps             none     sign-off (c)  +54.7    0      +7.3   0         0      8,881
 r10 final, hold aim 12 ps, --record     bbeabad  sign-off      +54.7    0      +9.0   0         0      8,901
 r10 final, --release                    fa5dd7b  release run   +54.7    0      +9.0   0         0      8,901
+r10 make signoff, clean checkout (d)    bbeabad  sign-off      +54.7    0      +9.0   0         0      8,901
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
 
 (a) Every check but the equivalence check, which was stopped when layout 3
 replaced the layout. (b) ``SIGNOFF OPEN``: the equivalence check undecided
 at patience 3, as listed then. (c) ``SIGNOFF FAIL`` on the frozen check,
 which lacked release 1.2's macro view, and on the record, which had no rows
-yet.
+yet. (d) Release 1.3's and 1.4's chain was run again in the same build after
+an out-of-memory kill (R10, Clean run).

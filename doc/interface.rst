@@ -64,7 +64,11 @@ must have the same mean frequency, and the skew between them must be within
 EB_DEPTH - 4 blocks, which is six at the default depth (the specification
 asks for four). Beyond that the rob_rx plan (Elastic buffer, Skew tolerance)
 says what happens. Lane data is ignored while the lane is in reset and until
-it has locked.
+it has locked. A lane clock may stop outside a reset, as on a loss of signal
+at the PHY. On a deskewed link the partner lane's buffer then overflows,
+which sets the partner's OVERFLOW bit and counts one DESKEW_LOST, and the
+link acquires again on the marker words after the clock runs and the lane is
+locked.
 
 Packet output
 =============
@@ -100,8 +104,9 @@ data, without the protection signals.
 * A read gives the registers' values in the ``cfg_clk`` cycle after its
   address handshake. A write acts in the cycle after the later of its two
   handshakes, so a read whose address handshake is in that cycle or later
-  sees it. With the target idle, a valid raised in a cycle meets its ready in
-  the next.
+  sees it. With the target idle its readies are low. The edge that first sees
+  a valid raises the readies of its transaction (both write readies for
+  either write valid), so the handshake is at the next edge.
 * Every register is 32 bits at a word-aligned address. An address whose bits
   1:0 are not zero is unused.
 * SLVERR is returned, with read data 0 and no effect, for a read of an unused
@@ -150,14 +155,20 @@ Status
 * LINK_STATUS gives, per link, whether it is deskewed, and whether lane B
   leads and the skew, both latched at acquisition, cleared by a core reset
   and held until the next acquisition. The skew saturates at 7 and reads
-  within two blocks of the true skew. Below two blocks either lane may be
-  named as leading.
+  within two blocks of the true skew, except at the first acquisition after
+  a core reset, where it can read up to five blocks lower still, because the
+  two lanes' buffers restart at different times (rob_rx plan, Deskew, Hold
+  limit). Below two blocks either lane may be named as leading.
 * LONE_MARKER counts each marker word of a deskewed link with a marker on
   one lane only, and each hold of acquisition that ends in an overflow of the
   held lane (rob_rx plan, Deskew, Hold limit). A restart that ends between
-  the two markers of one word can so count one lone marker. A link whose
-  skew is beyond the tolerance stays not deskewed at most lane phases and
-  counts about two lone markers every marker period.
+  the two markers of one word can so count one lone marker.
+* Above the skew tolerance a link may still run without loss close to it.
+  Further up, to about EB_DEPTH + 3 blocks, it acquires at every marker
+  word and its leading lane then overflows while deskewed: each marker period
+  sets that lane's OVERFLOW bit and counts one DESKEW_LOST. Beyond that it
+  stays not deskewed and counts about two lone markers every marker period,
+  with OVERFLOW clear (rob_rx plan, Deskew, Hold limit).
 * An OVERFLOW bit is set by an overflow of that lane's elastic buffer while
   its link is deskewed, which loses link words. An overflow during
   acquisition loses nothing and counts as a lone marker instead, and no

@@ -979,7 +979,8 @@ reliable, so the link must send idles after lock.
 Marker detection works on the raw block. A block is flagged as a marker only
 on an exact 66-bit match of its own lane's pattern. A block within 2 bits of
 that pattern leaves the descrambler state alone, so a marker hit by a bit
-error does not spoil the block after it. A scrambled block falls within
+error does not spoil the block after it. Such a block, unless it is an exact
+match, is passed on descrambled like any other block. A scrambled block falls within
 2 bits with probability 2,212 / 2^66 = 3.0e-17, about once in 1.3 years per
 lane, and each such event costs the next block. At 4 bits it would be
 1.0e-14, once in 33 hours, which is more often than a line error rate of
@@ -1177,22 +1178,42 @@ during acquisition set OVERFLOW, and a restart that ended between the two
 markers of one marker word did so: the first lane's marker went with the
 restart, and the second lane was held until its buffer overflowed.
 
-Above the tolerance there are two outcomes, by skew S in blocks:
+A hold survives while the held lane's buffer has room for the partner's
+marker to reach its own skid head. The held lane's marker stands at its skid
+head, and its storage and skid take DEPTH + 3 blocks from that marker on. The
+partner's marker takes the same front end to its skid head (Front-end
+latency), so that latency counts on both sides, and only the difference dd of
+the two lanes' pointer arrivals and the lanes' phases remain. A hold therefore
+survives up to about DEPTH + 3 blocks of skew, the held lane's storage and
+skid: a block less at some lane phases, that is 12 to 13 blocks at EB_DEPTH 10
+and 8 to 9 at EB_DEPTH 6. These figures are derived, not measured.
 
-* A hold survives while S < DEPTH + 3 - (T_rx + dd + 3 T_core) / T_block,
-  which is 9.76 blocks at dd = 0 and 8.28 at dd = 1.84 ns. Between the
-  tolerance and that figure the link acquires at every marker word and its
-  leading lane may then overflow while deskewed. OVERFLOW is set and
-  DESKEW_LOST counts each loss.
-* Beyond it every hold ends in an overflow. The link stays not deskewed,
-  LONE_MARKER counts about two a marker period until it saturates, and
-  OVERFLOW stays clear.
+Above the tolerance there are three outcomes, by skew S in blocks:
+
+* Close above the tolerance the link may still run without loss, by lane
+  phase and dd.
+* Further up, and below the hold limit, the link acquires at every marker
+  word and its leading lane then overflows while deskewed. Each marker period
+  sets the leading lane's OVERFLOW bit and counts one DESKEW_LOST, and no lone
+  marker is counted.
+* Beyond the hold limit every hold ends in an overflow during acquisition.
+  The link stays not deskewed, LONE_MARKER counts about two a marker period
+  until it saturates, and OVERFLOW stays clear.
+
+Within about a block of the hold limit either of the last two outcomes can
+occur, by lane phase. In every one each loss is flagged, and no packet is
+corrupted or misordered.
 
 ``b_leads`` and ``skew`` keep the values of the last acquisition, so they
 mean something only while the link is deskewed. After a core reset the two
-lanes' buffers restart up to two core cycles apart in simulation and a few
-more in silicon. Blocks of the later lane that came before its restart are
-not counted, so after a core reset ``skew`` can read low by as many blocks.
+lanes' buffers restart up to two core cycles apart in simulation. In
+silicon each of the restart handshake's four synchronizer crossings (Buffer
+restart) can take one cycle more on one lane alone, two rx_clk and two
+``core_clk`` cycles, so the restarts can lie up to 6.2 ns apart. Blocks of
+the later lane that came before its restart are not counted, so at the first
+acquisition after a core reset ``skew`` can read low by as many blocks: up
+to two in simulation and up to five (6.2 ns / 1.2421 ns) in silicon. These
+bounds are derived, not measured.
 
 Markers while deskewed
 ----------------------

@@ -42,15 +42,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path 70 [all_clocks]
 
 # TEST MODE
-# scan_en is held by case analysis in the sign-off modes only. The flow leaves it free so that repair
-# sees shift and functional paths together. With its test pin held at 1, a clock gate passes no edge
-# in the flow's timer, and the registers behind it would go untimed.
+# scan_en is held by case analysis in the functional mode alone. The flow leaves it free so that repair
+# sees shift and functional paths together. The shift mode leaves it free so that scan_en itself is
+# timed at the shift period, with its budget, into every scan flop and clock gate that it drives, for
+# setup and hold. With its test pin held at 1, a clock gate would pass no edge in the open timer, and
+# the registers behind it would go untimed.
 if {$sdc_mode eq "func"} {
   # Functional mode: scan flops take D and every clock gate follows its enable.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Shift mode: scan flops take SI and every clock gate is open.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -121,8 +120,9 @@ if {$sdc_mode ne "func"} {
     }
   }
 
-  # scan_en is timed from core_clk alone. Its paths into the lane domains fall under the core to lane
-  # bounds below, and its paths into cfg_clk are ordinary synchronous paths.
+  # scan_en is timed from core_clk alone. Its paths into cfg_clk are ordinary synchronous paths. Its
+  # paths into the lane domains fall under the core to lane bounds below in the flow, and are timed
+  # like its other paths in shift (Crossings).
   set enable_clock [at_mean_arrival core_clk]
   set_input_delay {*}$enable_clock -max $scan_outside [get_ports scan_en]
   set_input_delay {*}$enable_clock -min 0 [get_ports scan_en]
@@ -174,6 +174,15 @@ if {$sdc_mode ne "flow"} {
 }
 
 # CROSSINGS
+# In shift the tester drives all six clock pins from one shift clock, in phase at the pins (rob_rx
+# integration notes, Scan), and scan_en is timed from core_clk into the lane domains as into the core
+# domain, setup and hold. The core to lane bounds then start at the core_clk registers, the only
+# other core_clk startpoints that reach a lane domain. In the other modes they start at the clock.
+if {$sdc_mode eq "shift"} {
+  set core_starts [all_registers -clock core_clk]
+} else {
+  set core_starts [get_clocks core_clk]
+}
 foreach lane {0 1 2 3} {
   # Lane to core: the Gray write pointer, the lock flag and the restart handshake pass two-flop
   # synchronizers, and the buffer words are read only once the synchronized pointer covers them.
@@ -182,11 +191,11 @@ foreach lane {0 1 2 3} {
   # Lane to core: no hold relation exists between asynchronous clocks.
   set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
 
-  # Core to lane: the restart request and hold flags pass two-flop synchronizers, and scan_en
-  # reaches the lane scan flops and clock gates.
-  set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+  # Core to lane: the restart request and hold flags pass two-flop synchronizers, and in the flow
+  # scan_en reaches the lane scan flops and clock gates.
+  set_max_delay 600 -ignore_clock_latency -from $core_starts -to [get_clocks rx_clk$lane]
   # Core to lane: no hold relation exists between asynchronous clocks.
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+  set_false_path -hold -from $core_starts -to [get_clocks rx_clk$lane]
 
   # Lane to registers: the lock flag passes a two-flop synchronizer in cfg_clk.
   set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks cfg_clk]

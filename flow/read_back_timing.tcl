@@ -89,8 +89,6 @@ puts $out "unconstrained $unconstrained"
 
 # REGISTER ARRIVALS
 # Early and late, over the registers that have a clock arrival in this mode.
-# In shift the timer passes no edge through a clock gate whose test enable is
-# held at 1, so the gated registers drop out of these means.
 foreach clock [lsort [lmap clk [all_clocks] {get_name $clk}]] {
   set early {}
   set late {}

@@ -127,12 +127,14 @@ def read_lines(path):
 
 # ABSTRACT AND TIMING MODELS
 # Ports that carry a budget in each mode. scan_en is held by case analysis in
-# both modes, so no model has an arc from it.
+# func, so no functional model has an arc from it. In shift it is timed into
+# every pin that it drives, so the shift models need its setup and hold arcs.
 BUDGETED = {
     "func": re.compile(r"^(rx_data\d|s_axi_\w+|out_\w+)(\[\d+\])?$"),
-    "shift": re.compile(r"^(scan_in|scan_out)(\[\d+\])?$"),
+    "shift": re.compile(r"^(scan_in|scan_out|scan_en)(\[\d+\])?$"),
 }
-HELD = {"scan_en"}
+HELD = {"func": {"scan_en"}, "shift": set()}
+HOLD_ARCS = {"shift": {"scan_en"}}
 ARC_TYPES = {"input": "setup_rising", "output": "rising_edge"}
 
 
@@ -307,7 +309,11 @@ def check_abstract(arguments):
             no_arc = [pin for pin in no_arc if pin in connected]
             if no_arc:
                 failures.append(f"{len(no_arc)} ports with a budget and no arc for {label}, the first {no_arc[0]}")
-            held = sorted(pin for pin in HELD if pins.get(pin, (None, set()))[1])
+            held = sorted(pin for pin in HELD[mode] if pins.get(pin, (None, set()))[1])
+            no_hold = sorted(pin for pin in HOLD_ARCS.get(mode, set())
+                             if "hold_rising" not in pins.get(pin, (None, set()))[1])
+            if no_hold:
+                failures.append(f"{', '.join(no_hold)} has no hold arc for {label}")
             unarced = sorted(pin for pin in bits if not pins.get(pin, (None, set()))[1])
             types = defaultdict(int)
             for _, pin_types in pins.values():
@@ -349,7 +355,8 @@ def check_abstract(arguments):
             ["supply pins", ", ".join(supplies) or "none"],
             ["pin layers", ", ".join(f"{layer or 'none'} {count}" for layer, count in sorted(layers.items()))],
             ["timer warnings", str(len(warnings))],
-            ["held by case analysis", ", ".join(sorted(HELD))],
+            ["held by case analysis", "; ".join(f"{mode}: {', '.join(sorted(HELD[mode])) or 'none'}"
+                                                for mode in arguments.modes)],
             ["unconnected ports", ", ".join(sorted(unconnected)) or "none"]]
     lines_out.append(table(["item", "read back"], rows))
     lines_out.append("")
@@ -656,9 +663,8 @@ def check_timing(arguments):
     lines.append("")
     lines.append("The delivered numbers were written from the mean clock arrival over every register at their own "
                  "corner. The source constraints count from the register nearest the mean that the timer sees in "
-                 "the mode. In shift the timer passes no edge through a clock gate whose test enable is held at 1, "
-                 "so the gated registers have no arrival and that mean moves. A port path's slack is expected to "
-                 "move by the difference, and a path between registers not at all.")
+                 "the mode. A port path's slack is expected to move by the difference, and a path between "
+                 "registers not at all.")
     lines.append("")
     lines.append(table(["mode", "corner", "clock", "written_ps", "registers_timed", "timer_mean_ps",
                         "difference_ps"], arrival_rows))

@@ -59,24 +59,27 @@ reason = "bits 6:5 are reserved in every writable register (rob_rx interface not
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["rx_rst_n*"]
 to = ["u_rx_rst*.stage"]
 reason = "lane resets are asynchronous at the pins and enter three-flop reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core_rst.stage"]
 reason = "the core reset is asynchronous at the pin and enters a three-flop reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["cfg_rst_n"]
 to = ["u_cfg_rst.stage"]
 reason = "the register reset is asynchronous at the pin and enters a three-flop reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["rx_data*", "out_ready", "s_axi_*"]
+reason = "the functional inputs are idle in shift: the tester holds them still, and the shift constraints bound them by set_max_delay alone"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -147,7 +147,7 @@ eco-reset-xcheck: $(ECO_NETLIST)
 
 eco-own-reports: $(ECO_PNR_DIR)/final.odb
 	@$(call eco_fresh,$(ECO_REPORT_DIR))
-	$(MAKE) -k own-reports PNR_DIR=$(ECO_PNR_DIR) REPORT_DIR=$(ECO_REPORT_DIR) \
+	$(MAKE) -k own-reports PNR_DIR=$(ECO_PNR_DIR) REPORT_DIR=$(ECO_REPORT_DIR) REPORT_NAME=$(TOP)_eco \
 	  FLOORPLAN_LAYOUT=$(PNR_DIR)/floorplan.odb FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def $(ECO_HELD)
 
 # Release 1.1's views stand in a folder of their own. The delivered views are

@@ -13,6 +13,11 @@ REPORT_CORNERS    := SS TT FF
 REPORT_MODES      := func shift
 REPORT_SDC_func   ?= constraints/func.sdc
 REPORT_SDC_shift  ?= constraints/shift.sdc
+# The sign-off configuration whose layout is read. A miss of a target that the
+# own reports judge may stand open in signoff/pending under the row
+# NAME.clock_skew, with its figure and reason.
+REPORT_NAME       ?= $(TOP)
+PENDING           := signoff/pending
 
 # The stage's checkpoint is the prerequisite and its DEF is what is read.
 REPORT_LAYOUT    ?= $(PNR_DIR)/$(REPORT_STAGE).odb
@@ -39,8 +44,10 @@ report_spef = $(subst %,$(REPORT_VIEW_$(1)),$(REPORT_SPEF))
 REPORT_RUNS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORT_DATA)/$(mode)_$(corner).txt))
 GRAY_RUNS   := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DATA)/func_$(corner).txt)
 
-.PHONY: own-reports report-gray-buses report-clock-trees report-clock-slew report-slvt-share report-utilization
-own-reports: report-gray-buses report-clock-trees report-clock-slew report-slvt-share report-utilization
+.PHONY: own-reports report-gray-buses report-clock-trees report-clock-slew report-slvt-share report-utilization \
+  report-scan-enable
+own-reports: report-gray-buses report-clock-trees report-clock-slew report-slvt-share report-utilization \
+  report-scan-enable
 
 # SETTINGS
 # Rewritten only when the parasitics setting changes, so that the sessions of
@@ -90,8 +97,12 @@ $(REPORT_DIR)/floorplan_area.txt: $(FLOORPLAN_LAYOUT) flow/reports/area.tcl
 report-gray-buses: $(GRAY_RUNS)
 	$(PYTHON) scripts/report_gray_buses.py --sdc constraints/common.sdc --out $(REPORT_DIR)/gray_buses.rpt $^
 
-report-clock-trees: $(REPORT_RUNS)
-	$(PYTHON) scripts/report_clock_trees.py --out $(REPORT_DIR)/clock_trees.rpt $^
+report-clock-trees: $(REPORT_RUNS) $(PENDING)
+	$(PYTHON) scripts/report_clock_trees.py --out $(REPORT_DIR)/clock_trees.rpt \
+	  --pending $(PENDING) --key $(REPORT_NAME).clock_skew $(REPORT_RUNS)
+
+report-scan-enable: $(REPORT_RUNS)
+	$(PYTHON) scripts/report_scan_enable.py --out $(REPORT_DIR)/scan_enable.rpt $^
 
 report-clock-slew: $(REPORT_RUNS)
 	$(PYTHON) scripts/report_clock_slew.py --out $(REPORT_DIR)/clock_slew.rpt $^

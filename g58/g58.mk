@@ -157,7 +157,7 @@ g58-reset-xcheck: $(G58_NETLIST)
 
 g58-own-reports: $(G58_PNR_DIR)/final.odb
 	@$(call g58_fresh,$(G58_REPORT_DIR))
-	$(MAKE) -k own-reports PNR_DIR=$(G58_PNR_DIR) REPORT_DIR=$(G58_REPORT_DIR) $(G58_SDC_FLAGS) $(G58_HELD)
+	$(MAKE) -k own-reports PNR_DIR=$(G58_PNR_DIR) REPORT_DIR=$(G58_REPORT_DIR) REPORT_NAME=$(TOP)_58g $(G58_SDC_FLAGS) $(G58_HELD)
 
 g58-views: $(G58_PNR_DIR)/final.gds
 	@$(call g58_fresh,$(G58_VIEW_DIR))

@@ -152,7 +152,7 @@ lp-reset-xcheck: $(LP_NETLIST)
 
 lp-own-reports: $(LP_PNR_DIR)/final.odb
 	@$(call lp_fresh,$(LP_REPORT_DIR))
-	$(MAKE) -k own-reports PNR_DIR=$(LP_PNR_DIR) REPORT_DIR=$(LP_REPORT_DIR) $(LP_HELD)
+	$(MAKE) -k own-reports PNR_DIR=$(LP_PNR_DIR) REPORT_DIR=$(LP_REPORT_DIR) REPORT_NAME=$(TOP)_lp $(LP_HELD)
 
 # The delivered views are those of release 1.2.
 views: lp-views

@@ -77,7 +77,7 @@ m128-reset-xcheck:
 m128-own-reports:
 	@$(call m128_present,$(M128_PNR_DIR)/final.odb $(M128_PNR_DIR)/final.def $(M128_PNR_DIR)/floorplan.def)
 	@$(call m128_fresh,$(M128_REPORT_DIR)/own)
-	$(MAKE) -k own-reports PNR_DIR=$(M128_PNR_DIR) REPORT_DIR=$(M128_REPORT_DIR)/own $(M128_SDC_FLAGS) \
+	$(MAKE) -k own-reports PNR_DIR=$(M128_PNR_DIR) REPORT_DIR=$(M128_REPORT_DIR)/own REPORT_NAME=$(TOP)_m128 $(M128_SDC_FLAGS) \
 	  $(M128_MACRO_FLAG) M128_INNER=1 $(M128_HELD)
 
 m128-views:

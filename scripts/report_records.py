@@ -20,6 +20,7 @@ FIELDS = {
     "tree": 4,
     "sink": 5,
     "clock_as_data": 3,
+    "scan_enable": 7,
     "die": None,
     "core": None,
     "master": 4,

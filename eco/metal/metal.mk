@@ -146,7 +146,7 @@ metal-reset-xcheck: $(METAL_NETLIST) $(METAL_PNR_DIR)/final.odb
 
 metal-own-reports: $(METAL_PNR_DIR)/final.odb
 	@$(call metal_fresh,$(METAL_REPORT_DIR)/own)
-	$(MAKE) -k own-reports PNR_DIR=$(METAL_PNR_DIR) REPORT_DIR=$(METAL_REPORT_DIR)/own $(G58_SDC_FLAGS) \
+	$(MAKE) -k own-reports PNR_DIR=$(METAL_PNR_DIR) REPORT_DIR=$(METAL_REPORT_DIR)/own REPORT_NAME=$(TOP)_metal $(G58_SDC_FLAGS) \
 	  $(METAL_FLOORPLAN) $(METAL_HELD)
 
 metal-views: $(METAL_PNR_DIR)/final.gds

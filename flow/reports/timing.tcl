@@ -32,6 +32,12 @@ foreach macro $::env(MACROS) {
 }
 read_def $layout
 
+# SCAN ENABLE PINS
+# Every timing endpoint that scan_en reaches through its buffer tree: the scan
+# enable of each scan flop and the test enable of each clock gate. They are
+# found before the constraints are read, since case analysis would hide them.
+set scan_enable_pins [get_fanout -from [get_ports scan_en] -flat -endpoints_only]
+
 # CONSTRAINTS
 # Every set_max_transition -clock_path that the SDC makes is recorded, so that
 # the slew report knows the limit it must hold the tree to.
@@ -57,6 +63,9 @@ proc set_max_transition {args} {
   }
   sdc_set_max_transition {*}$args
 }
+# Port delays count from the mean clock arrival at the registers, as in
+# sign-off, once the tree is built.
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -206,6 +215,43 @@ foreach clock [all_clocks] {
       }
     }
   }
+}
+
+# SCAN ENABLE TIMING
+# For each clock of the registers and clock gates that scan_en reaches, and
+# for flops and gates apart: the number of pins, how many have a setup and a hold check, and the worst
+# slack of each. A pin without a check has no finite slack.
+set scan_enable [dict create]
+foreach pin $scan_enable_pins {
+  set cell [get_cells -of_objects $pin]
+  set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  set kind flop
+  if {![llength $clock_pins]} {
+    # A clock gate's clock pin is no register clock pin.
+    set clock_pins [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    set kind gate
+  }
+  set group [list [expr {[llength $clock_pins] ? [clock_names [lindex $clock_pins 0]] : "-"}] $kind]
+  if {![dict exists $scan_enable $group]} {
+    dict set scan_enable $group [list 0 0 0 "" ""]
+  }
+  lassign [dict get $scan_enable $group] count setup hold worst_setup worst_hold
+  incr count
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    incr setup
+    set worst_setup [expr {$worst_setup eq "" ? $slack : min($worst_setup, $slack)}]
+  }
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    incr hold
+    set worst_hold [expr {$worst_hold eq "" ? $slack : min($worst_hold, $slack)}]
+  }
+  dict set scan_enable $group [list $count $setup $hold $worst_setup $worst_hold]
+}
+dict for {group figures} $scan_enable {
+  lassign $figures count setup hold worst_setup worst_hold
+  puts $out "scan_enable [join $group " "] $count $setup $hold [value $worst_setup] [value $worst_hold]"
 }
 
 puts $out "end"

@@ -152,7 +152,10 @@ def layout_gray_registers(def_path):
 # EXCEPTIONS
 def crossing_exceptions(sdc_path):
     # The commands of the CROSSINGS section with the comment right above each, and every
-    # loop binding unrolled. A line that is not a comment, a loop or one of these commands fails.
+    # loop binding unrolled. A condition may choose a variable's value by mode, but a bound between
+    # two named clocks inside a condition fails, since the report cannot tell which branch holds. A
+    # line that is not a comment, a loop, a condition, an assignment of a query or one of these
+    # commands fails.
     try:
         with open(sdc_path) as handle:
             lines = handle.read().splitlines()
@@ -164,6 +167,7 @@ def crossing_exceptions(sdc_path):
         raise ReportError(f"{sdc_path}: no section {SECTION}") from None
     exceptions = []
     loops = []
+    blocks = []
     comment = []
     for number in range(start + 1, len(lines)):
         text = lines[number].strip()
@@ -176,11 +180,24 @@ def crossing_exceptions(sdc_path):
             comment.append(text[1:].strip())
         elif match := re.match(r"^foreach (\w+) \{([^}]*)\} \{$", text):
             loops.append((match.group(1), match.group(2).split()))
+            blocks.append("loop")
+            comment = []
+        elif re.match(r"^if \{.*\} \{$", text):
+            blocks.append("if")
+            comment = []
+        elif text == "} else {":
+            if not blocks or blocks[-1] != "if":
+                raise ReportError(f"{where}: else outside a condition")
+            comment = []
+        elif re.match(r"^set \w+ \[[^\]]+\]$", text):
+            if "if" not in blocks:
+                raise ReportError(f"{where}: an assignment outside a condition")
             comment = []
         elif text == "}":
-            if not loops:
-                raise ReportError(f"{where}: closing brace outside a loop")
-            loops.pop()
+            if not blocks:
+                raise ReportError(f"{where}: closing brace outside a loop or condition")
+            if blocks.pop() == "loop":
+                loops.pop()
             comment = []
         elif match := re.match(r"^(set_max_delay|set_false_path)\s+(.*)$", text):
             if not comment:
@@ -193,6 +210,8 @@ def crossing_exceptions(sdc_path):
                 ends = {side: re.search(rf"-{side} \[get_clocks (\w+)\]", bound) for side in ("from", "to")}
                 if not ends["from"] or not ends["to"]:
                     continue
+                if "if" in blocks:
+                    raise ReportError(f"{where}: a bound between named clocks inside a condition")
                 value = re.match(r"^set_max_delay\s+(-?[\d.]+)", bound)
                 exceptions.append({
                     "command": match.group(1), "text": text, "line": number + 1,
@@ -202,8 +221,8 @@ def crossing_exceptions(sdc_path):
             comment = []
         else:
             raise ReportError(f"{where}: unparsed line '{text[:60]}'")
-    if loops:
-        raise ReportError(f"{sdc_path}: section {SECTION} ends inside a loop")
+    if blocks:
+        raise ReportError(f"{sdc_path}: section {SECTION} ends inside a loop or condition")
     return exceptions
 
 

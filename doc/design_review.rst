@@ -81,8 +81,8 @@ First review
        flow's timer. About 6,800 gated flops are untimed in shift, and hold
        misses first show at sign-off.
      - medium
-     - The flow's own SDC leaves ``scan_en`` free. Only the sign-off modes use
-       case analysis.
+     - The flow's own SDC leaves ``scan_en`` free, and so does the shift
+       mode. Only func holds it by case analysis.
      - sign-off timing in mode shift at the fast corner, hold clean
      - Fixed. The flow's SDC leaves ``scan_en`` free, and the whole sign-off
        run (record R03) passes setup and hold in mode shift at SS and FF.
@@ -892,8 +892,9 @@ run or IR analysis was run.
      - The plan defines skew over the registers and gives the macro pins'
        lead as a planned offset with its own bounds at both corners.
      - clock tree report of the final layout
-     - Fixed in the plan (Clocks): skew is over registers, and the macro pins
-       are an offset with a floor of 30 ps at SS.
+     - Open. Skew is now taken over every clock pin of the domain, the macro
+       pins included, and the final layout spans 80.3 ps at SS, listed as a
+       miss (R11).
    * - V8
      - The estimate reads hold 8 ps at FF. At the same 10 ps aim the 58G
        grade read 7.7 ps at sign-off (R08), and the gap that the plan

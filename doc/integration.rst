@@ -70,7 +70,8 @@ Shift stays at 200 MHz on every clock.
   ============  =========  ===============  =============  ===============
 
   The six SRAM clock pins lead the ``core_clk`` register mean by 40.4 to
-  69.8 ps at SS. The alignment room between ``cfg_clk`` and ``core_clk`` at
+  69.8 ps at SS, so ``core_clk`` spans 92.9 ps with them, over the 80 ps
+  target (a listed miss). The alignment room between ``cfg_clk`` and ``core_clk`` at
   the pins was not measured for the grade.
 * Hold. The hold stage aims at 10 ps of slack in the flow's timing, and
   sign-off reads +7.7 ps at FF. Setup is +52.5 ps at SS.
@@ -157,7 +158,9 @@ for one, per mode and corner. Its sign-off run passed every check (R10).
   outputs meet with +100.3 ps and ``out_ready`` with +75.4 ps at SS, the lane
   inputs with +544.2 ps and the AXI inputs with +571.8 ps. ``core_clk`` has
   328.8 ps of insertion and 29.1 ps of skew at SS (196.9 and 15.4 ps at FF),
-  and the ten SRAM clock pins lead its register mean by 43.5 to 65.9 ps at SS.
+  and the ten SRAM clock pins lead its register mean by 43.5 to 65.9 ps at SS,
+  so ``core_clk`` spans 80.3 ps with them, 0.3 ps over the 80 ps target (a
+  listed miss).
 * Spare cells. 27 groups of 19 cells (513), of the kinds of the 58G grade,
   every input tied to the group's ``TIELOx1`` and every output open, with
   names ``spare_gNN_*``. The 54 spare flops have their clock pins tied low
@@ -377,8 +380,10 @@ The six SRAM clock pins hang on the ``core_clk`` tree behind their wrappers'
 clock gates, 47.0 to 73.0 ps ahead of the register mean at SS (clock trees
 report), on purpose, to cover the macros' 55 ps input hold. The largest
 insertion, 343.3 ps on ``core_clk`` at SS, is within the specification's
-350 ps, and the largest skew in one domain is 34.8 ps (``core_clk`` at SS)
-against 80 ps.
+350 ps. With the SRAM clock pins ``core_clk`` spans 95.2 ps at SS, over the
+specification's 80 ps of skew per domain (75.0 ps at TT, 63.7 ps at FF), and
+34.8 ps over its registers alone. The miss is listed, and every path to and
+from the macros is timed with these arrivals.
 
 Port budgets
 ============
@@ -532,7 +537,14 @@ Scan
 Every flop is a mux-D scan flop. ``scan_en`` is 0 in functional use and 1 in
 shift, and it also opens every clock gate while it is 1. Shift runs at
 200 MHz with all six clocks on their own pins, and each chain stays inside one
-clock domain. ``scan_en`` is timed from ``core_clk``.
+clock domain.
+
+``scan_en`` is timed from ``core_clk`` with its 1.5 ns budget. The shift
+constraints time it at the shift period into every scan flop and clock gate
+of all six domains, for setup and for hold, and take the six clock pins as
+driven from one shift clock, in phase at the pins. A chip that drives the
+lane clocks otherwise in shift must time ``scan_en`` into each lane domain
+against that lane's clock itself. The func constraints hold ``scan_en`` at 0.
 
 =======  ==========  ======  ===============
 Chains   Domain      Count   Flops per chain
@@ -657,10 +669,11 @@ a clock pin would be counted into every arc of the model.
 
 Each model is written in a session of its own mode and corner from the model
 copy of that mode and corner, so the chip can time scan shift through the
-block with ``rob_rx_shift_*.lib``. Note that ``scan_en`` has no arc in either
-mode's models, since each mode holds it by case analysis. In the shift models
-every ``scan_in`` has a setup and a hold arc and every ``scan_out`` a
-clock-to-output arc to the clock of its chain. The model writer leaves out
+block with ``rob_rx_shift_*.lib``. In the shift models every ``scan_in`` has
+a setup and a hold arc and every ``scan_out`` a clock-to-output arc to the
+clock of its chain, and ``scan_en`` has a setup and a hold arc to each clock
+whose flops or clock gates it drives. The func models have no arc from
+``scan_en``, since func holds it at 0. The model writer leaves out
 path exceptions given with ``-through`` or ``-to``, so a model may be tighter
 than the block.
 
@@ -677,8 +690,9 @@ the target:
   session must give no timer warning, and paths through the model must time
   at every corner. Each model file must also name its mode and corner and have
   a setup or clock-to-output arc on every connected port with a budget in its
-  mode (``rx_data*``, ``out_*`` and ``s_axi_*`` in func, ``scan_in`` and
-  ``scan_out`` in shift).
+  mode (``rx_data*``, ``out_*`` and ``s_axi_*`` in func, ``scan_in``,
+  ``scan_out`` and ``scan_en`` in shift), and each shift model a hold arc
+  from ``scan_en``.
 * sta reads the netlist and each corner's SPEF with the kit's Liberty, once
   with the delivered SDC of each mode at that corner and once with the source
   constraints of the mode. Every read must be free of warnings and every
@@ -688,12 +702,9 @@ the target:
   must be its delivered copy less the ``set_driving_cell`` lines.
 
 The expected move comes from the reference register. The source constraints
-count from the register nearest the mean that the open timer sees. In shift
-that timer passes no edge through a clock gate whose test enable is held at 1,
-so its mean leaves out the gated registers and differs from the delivered one
-by up to 4.0 ps on release 1.2's layout. The port paths move by that
-difference, and the read-back takes it off. Sign-off times the gated
-registers.
+count from the register nearest the mean that the open timer sees, and the
+delivered ones from the mean itself. The port paths move by that difference,
+and the read-back takes it off.
 
 Results of ``make views`` on release 1.2's layout:
 
@@ -772,14 +783,8 @@ Open items
 * No single SDC serves every corner. Each delivered copy is exact for setup
   and hold at its own corner only, so the chip must time each corner in a
   session of its own with that corner's files (Port budgets).
-* In shift the open timer passes no edge through a clock gate whose test
-  enable is held at 1, so its read-back leaves the 8,896 endpoints behind the
-  gates untimed, with the delivered and the source constraints alike.
-  Sign-off times them.
-* ``scan_en`` has no arc in the timing models of either mode, because each
-  mode holds it by case analysis, so the models cannot time a change of
-  ``scan_en`` itself. The model writer leaves out path exceptions given with
-  ``-through`` or ``-to``, so a model may be tighter than the block.
+* The model writer leaves out path exceptions given with ``-through`` or
+  ``-to``, so a model may be tighter than the block.
 * ``s_axi_wdata[6:5]`` reach nothing inside the block, because those bits
   of every register are unused, so the models have no arc for them.
 * The SRAMs have typical views and no layout. Timing, power and IR drop that

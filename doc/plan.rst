@@ -73,14 +73,27 @@ Clock           Source          Nominal      SDC (func)   SDC (shift)
 * Every crossing between a lane clock and ``core_clk`` has
   ``set_max_delay -ignore_clock_latency`` of 600 ps and ``set_false_path
   -hold``. Each Gray bus must keep its bit-to-bit arrival spread within 60 ps.
-* In ``shift`` all six clocks run at 200 MHz on their own ports and
-  ``scan_en`` is held at 1 by case analysis. The flow's own SDC leaves
-  ``scan_en`` free, because a clock gate whose test pin is held at 1 passes no
-  edge in the flow's timer and repair would then miss the shift paths.
+* In ``shift`` all six clocks run at 200 MHz on their own ports, taken from
+  one shift clock in phase at the pins. ``scan_en`` is free and timed from
+  ``core_clk`` with its 1.5 ns budget at the shift period into every scan
+  flop and clock gate that it drives, for setup and hold. Its paths into the
+  lane domains are timed like those into the core domain, so in shift the
+  core to lane bounds start at the ``core_clk`` registers. In ``func``
+  ``scan_en`` is held at 0 by case analysis. The flow's own SDC leaves
+  ``scan_en`` free too, because a clock gate whose test pin is held at 1
+  passes no edge in the flow's timer and repair would then miss the shift
+  paths.
 
 Clock trees must keep insertion delay within 350 ps and skew within 80 ps in
-each domain. The SRAM clock pins are taken from the register tree about 50 ps
-early, because their inputs need 55 ps of hold (50 ps derated by 10%) and the
+each domain, the skew taken over every clock pin of the domain, the SRAM
+clock pins of ``core_clk`` included. The tree stage aims the SRAM clock pins
+50 ps ahead of the register mean at SS, and the hold stage requires at least
+30 ps, with no bound above. Routed, the pins lead by up to 61.1 ps (release
+1.0), 73.0 ps (1.2), 69.8 ps (1.3) and 65.9 ps (1.5), so with them
+``core_clk`` spans 83.6, 95.2, 92.9 and 80.3 ps at SS, over the 80 ps target
+in every release, and within it at TT and FF (record R11). The misses stand
+in the pending list of sign-off. The pins are early on purpose, because their
+inputs need 55 ps of hold (50 ps derated by 10%) and the
 early clock replaces about 1,200 hold buffer chains.
 
 Every pin of every clock path, from the port through the tree's buffers and
@@ -304,8 +317,9 @@ what each attempt measured.
 
 Each macro's clock chain runs from a tap of the core tree through a driver at
 the tap, the long wire, the gate beside the macro and the buffer that drives
-the macro's pin, which stays about 50 ps ahead of the core registers' mean at
-SS as before. The gate stands beside the macro so that its enable, ``ce`` or
+the macro's pin, which the tree stage aims 50 ps ahead of the core registers'
+mean at SS as before. On release 1.2's layout the six pins lead by 47.0 to
+73.0 ps at SS, and ``core_clk`` spans 95.2 ps with them (Clocks). The gate stands beside the macro so that its enable, ``ce`` or
 a register a few gates from the scanner's and write registers, has a short
 wire. Its clock pin is then about 145 ps ahead of the registers at SS, and
 with the gate's 80 ps of setup the enable has about 690 ps from its launching
@@ -807,10 +821,14 @@ buffers, and gives the read path the same time back. With ten macros spread
 over four columns the taps are farther apart than release 1.2's six. The
 hold stage requires a lead of 30 ps at SS on every macro.
 
-Skew is taken over the registers, as for every release. The macro clock
-pins are a planned offset with bounds of their own: at least 30 ps ahead of
-the core mean at SS, which the hold stage checks, and within the clock-path
-slew limit. Counted with the macro pins, ``core_clk`` spans 70.3 ps at SS.
+Skew is taken over every clock pin of a domain, the macro clock pins
+included. The hold stage keeps each macro at least 30 ps ahead of the core
+mean at SS, and nothing bounds the lead from above. On the layout the ten
+pins lead by 43.5 to 65.9 ps at SS, and ``core_clk`` spans 80.3 ps with them
+(29.1 ps over the registers alone), 0.3 ps over the target at SS and within
+it at TT and FF. Two layouts that padded the macro clocks back from 5 ps
+beyond their aim in place of 10 ps left a macro 28.7 and 14.2 ps ahead, under
+the 30 ps floor, so the layout stands and the miss is listed (record R11).
 
 The two gates of a line half hang on the taps that each one's macro pin
 chooses, so the two macros of ``g0_line_lo`` lead by 35.2 and 57.0 ps although

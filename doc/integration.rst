@@ -85,10 +85,9 @@ Shift stays at 200 MHz on every clock.
   ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``AO32x1``, ``XOR2x2`` and
   ``XNOR2x2`` (RVT), and two ``DFFHQNx1`` (LVT). Their places are in
   ``build/g58/pnr/spares.rpt``. The 46 spare flops have their clock pins
-  tied low, so each timing view shows 46 unclocked register pins in func
-  (8,942 in shift, with the 8,896 behind the clock gates) that belong to no
-  path. A fix that uses a spare flop puts a register outside the scan
-  chains.
+  tied low, so each timing view shows 46 unclocked register pins in either
+  mode that belong to no path. A fix that uses a spare flop puts a register
+  outside the scan chains.
 
 What did not change: ports, pins, pin order, outline, macro places, the
 power grid, the port budgets, the exceptions with their written reasons, and

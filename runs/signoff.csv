@@ -7,14 +7,14 @@ rob_rx,cell_area_um2,9530.93
 rob_rx,core_area_um2,48802.6
 rob_rx,die_area_um2,49761.7
 rob_rx,excepted_endpoints,5448
-rob_rx,exceptions,14
+rob_rx,exceptions,13
 rob_rx,hold_slack_ns,0.009154
 rob_rx,max_delays_ns,0.6
 rob_rx,period_ns,0.941176
 rob_rx,power_mw,61.7031
 rob_rx,setup_slack_ns,0.084163
 rob_rx,synth_cells,42740
-rob_rx,timed_endpoints,55322
+rob_rx,timed_endpoints,68255
 rob_rx,wire_length_um,563327
 rob_rx_58g,bench_cycles,14579
 rob_rx_58g,bench_drain_pkts_per_kcycle,996.1
@@ -24,14 +24,14 @@ rob_rx_58g,cell_area_um2,8827.93
 rob_rx_58g,core_area_um2,48802.6
 rob_rx_58g,die_area_um2,49761.7
 rob_rx_58g,excepted_endpoints,5448
-rob_rx_58g,exceptions,14
+rob_rx_58g,exceptions,13
 rob_rx_58g,hold_slack_ns,0.007657
 rob_rx_58g,max_delays_ns,0.6
 rob_rx_58g,period_ns,0.862068
 rob_rx_58g,power_mw,55.6265
 rob_rx_58g,setup_slack_ns,0.052517
 rob_rx_58g,synth_cells,42727
-rob_rx_58g,timed_endpoints,55358
+rob_rx_58g,timed_endpoints,68303
 rob_rx_58g,wire_length_um,556939
 rob_rx_eco,bench_cycles,14579
 rob_rx_eco,bench_drain_pkts_per_kcycle,996.1
@@ -75,14 +75,14 @@ rob_rx_m128,cell_area_um2,8901.15
 rob_rx_m128,core_area_um2,48802.6
 rob_rx_m128,die_area_um2,49761.7
 rob_rx_m128,excepted_endpoints,5448
-rob_rx_m128,exceptions,14
+rob_rx_m128,exceptions,13
 rob_rx_m128,hold_slack_ns,0.008966
 rob_rx_m128,max_delays_ns,0.6
 rob_rx_m128,period_ns,0.941176
 rob_rx_m128,power_mw,57.6613
 rob_rx_m128,setup_slack_ns,0.054747
 rob_rx_m128,synth_cells,43149
-rob_rx_m128,timed_endpoints,55462
+rob_rx_m128,timed_endpoints,68415
 rob_rx_m128,wire_length_um,531502
 rob_rx_metal,bench_cycles,14579
 rob_rx_metal,bench_drain_pkts_per_kcycle,996.1

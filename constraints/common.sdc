@@ -128,9 +128,9 @@ if {$sdc_mode ne "func"} {
   set_input_delay {*}$enable_clock -min 0 [get_ports scan_en]
   if {$sdc_mode eq "flow" && $sdc_grade eq "58g"} {
     # The grade's flow times scan_en at the shift period, the only one at which it changes: its
-    # 1.5 ns budget and a 5 ns bound. Sign-off holds it constant in both modes. Timed at the
-    # functional period it was the tree stage's worst path (-151.0 ps on 3,306 pins, record R08),
-    # and repair buffered and sized it for a bound that no mode applies. Hold stays as before, so
+    # 1.5 ns budget and a 5 ns bound. The shift mode times it at that period too, and func holds
+    # it at 0. Timed at the functional period it was the tree stage's worst path (-151.0 ps on
+    # 3,306 pins, record R08), and repair buffered and sized it for a bound that no mode applies. Hold stays as before, so
     # that repair still sees the hold of the paths into the core and register domains.
     set_input_delay {*}$enable_clock -max 1500 [get_ports scan_en]
     set_max_delay 5000 -from [get_ports scan_en]

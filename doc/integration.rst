@@ -713,8 +713,8 @@ Read-back                Figures                                                
 layout                   box 223.668 x 222.480 um, 0 shapes in the notch, 6 SRAMs         pass
 abstract and models      993 ports on M4 to M7, 40 obstruction rectangles inside the L,   pass
                          6 models read with no warning, every budgeted port with an arc
-                         (940 in func, 40 in shift)
-constraints and SPEF     12 sessions, 0 warnings, 0 unannotated nets, largest gap 2.2 ps  pass
+                         (940 in func, 41 in shift, ``scan_en`` with its hold arc)
+constraints and SPEF     12 sessions, 0 warnings, 0 unannotated nets, largest gap 2.3 ps  pass
 Gray buses               4 buses, worst delay 103.7 ps, worst spread 15.6 ps              pass
 =======================  ===============================================================  ======
 
@@ -727,13 +727,13 @@ Mode   Corner  Setup (ps)    Hold (ps)    Gap (ps)
 func   SS      53.7          18.8         2.2
 func   TT      193.0         12.3         1.1
 func   FF      241.5         8.1          0.5
-shift  SS      171.2         33.1         0.5
-shift  TT      310.4         18.1         0.3
-shift  FF      385.3         8.7          0.2
+shift  SS      171.2         18.8         2.3
+shift  TT      310.4         12.3         1.1
+shift  FF      385.3         8.1          0.5
 =====  ======  ============  ===========  ===========
 
-In shift these leave out the 8,896 endpoints behind the clock gates, which
-sign-off times.
+Every endpoint is timed in both modes. These figures are of the views made in
+record R11.
 
 Each read-back was seen to fail on a bad input when it was written, on
 release 1.0's views: a shape added in the notch of the GDS, a missing shift

@@ -130,3 +130,66 @@ on placement estimates, and a pad moves an arrival by more than the 5 ps
 window. A bound that holds would need trimming on the routed database.
 
 Every layout's skew miss is listed in ``signoff/pending`` with its figure.
+
+Sign-off of every release
+-------------------------
+
+``make -j4 signoff`` with every configuration's ``--record`` flag ran on the
+working checkout at the content of commit e4d9170, from an empty build
+folder; release 1.5's chain was stopped for the two trials above and run
+again alone (``make m128-signoff``) on its rebuilt layout. The grade's
+views and own reports first failed on the Gray bus report's parser (above)
+and were run again once it was mended. Every recorded figure but two came
+out as in records R04 to R10, so every layout is the one that those records
+judged:
+
+=======  ============  =========  ==========  =============  ==========  =====================
+Release  Verdict       setup, SS  hold, FF    exceptions     timed       shift setup / hold
+                                              (endpoints)    endpoints   (SS / FF)
+=======  ============  =========  ==========  =============  ==========  =====================
+1.0      PASS, 28      +84.2 ps   +9.15 ps    13 (5,448)     68,255      +188.5 / +9.15 ps
+1.1      PASS, 29      +84.2 ps   +9.32 ps    13 (5,448)     68,255      +133.2 / +9.32 ps
+1.2      PASS, 29      +62.1 ps   +6.78 ps    13 (5,448)     68,303      +180.9 / +6.78 ps
+1.3      PASS, 29      +52.5 ps   +7.66 ps    13 (5,448)     68,303      +178.6 / +7.66 ps
+1.4      PASS, 29      +52.5 ps   +7.66 ps    13 (5,448)     68,311      +178.6 / +7.66 ps
+1.5      PASS, 29      +54.7 ps   +8.97 ps    13 (5,448)     68,415      +210.3 / +8.97 ps
+=======  ============  =========  ==========  =============  ==========  =====================
+
+The verdict counts the checks passed; ``record`` is not applicable in a run
+that records. Before, with ``scan_en`` held at 1, release 1.0 had 55,322
+timed endpoints and 14 exceptions. The worst shift hold is the scan chain's
+own path at FF, as in func; ``scan_en``'s paths have their own margin in the
+scan enable report:
+
+=======  ======  =========================  ==========================
+Release  pins    worst setup, SS            worst hold, SS / FF
+=======  ======  =========================  ==========================
+1.0      12,933  +2,724.3 ps                +49.7 / +36.5 ps
+1.1      12,933  +2,724.1 ps                +49.9 / +36.5 ps
+1.2      12,945  +2,731.7 ps                +54.4 / +41.1 ps
+1.3      12,945  +1,503.8 ps                +163.3 / +66.2 ps
+1.4      12,945  +1,503.8 ps                +163.3 / +66.2 ps
+1.5      12,953  +2,683.7 ps                +62.9 / +36.5 ps
+=======  ======  =========================  ==========================
+
+The grade's flow times ``scan_en`` at the shift period (record R08), so its
+tree is slower and its setup margin smaller, and its hold larger.
+
+The shift models now carry a setup and a hold arc from ``scan_en`` to each of
+the six clocks (release 1.5's ``rob_rx_shift_slow.lib``), and the view
+read-back passed on the views of releases 1.1 to 1.5. The timing
+read-back sees 46 unconstrained endpoints in either mode on the grade's
+views, the spare flops, where the shift mode saw 8,942 before.
+
+The record runs read the constraints of commit e4d9170. A later commit
+changes one comment in ``constraints/common.sdc``; the six layouts and four
+synthesized netlists rebuilt after it are byte-identical to those of the
+record runs (sha256).
+
+CI and clean run
+----------------
+
+A dry run of ``.ci/run`` in a clean clone of commit 6dc8b0a with an empty
+HOME passed in 3,485 s (58.1 min), beside the sign-off runs of releases 1.1,
+1.2 and 1.4. No whole ``make -j4 signoff`` from a clean checkout has run
+since commit e4d9170.

@@ -43,6 +43,14 @@ r10 trial 2, hold aim 10 ps             none     sign-off (c)  +54.7    0      +
 r10 final, hold aim 12 ps, --record     bbeabad  sign-off      +54.7    0      +9.0   0         0      8,901
 r10 final, --release                    fa5dd7b  release run   +54.7    0      +9.0   0         0      8,901
 r10 make signoff, clean checkout (d)    bbeabad  sign-off      +54.7    0      +9.0   0         0      8,901
+r11 release 1.0, record run             e4d9170  sign-off      +84.2    0      +9.2   0         0      9,531
+r11 release 1.1, record run             e4d9170  sign-off      +84.2    0      +9.3   0         0      9,532
+r11 release 1.2, record run             e4d9170  sign-off      +62.1    0      +6.8   0         0      8,821
+r11 release 1.3, record run             e4d9170  sign-off      +52.5    0      +7.7   0         0      8,828
+r11 release 1.4, record run             e4d9170  sign-off      +52.5    0      +7.7   0         0      8,828
+r11 release 1.5, record run             e4d9170  sign-off      +54.7    0      +9.0   0         0      8,901
+r11 1.5 trial, aim 45, pad beyond 50    none     hold stage    +55.7    0      +12.0  0         n/a    n/a
+r11 1.5 trial, aim 50, pad beyond 55    none     hold stage    +22.7    0      +12.0  0         n/a    n/a
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
 
 (a) Every check but the equivalence check, which was stopped when layout 3

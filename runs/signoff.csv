@@ -41,14 +41,14 @@ rob_rx_eco,cell_area_um2,9531.85
 rob_rx_eco,core_area_um2,48802.6
 rob_rx_eco,die_area_um2,49761.7
 rob_rx_eco,excepted_endpoints,5448
-rob_rx_eco,exceptions,14
+rob_rx_eco,exceptions,13
 rob_rx_eco,hold_slack_ns,0.009316
 rob_rx_eco,max_delays_ns,0.6
 rob_rx_eco,period_ns,0.941176
 rob_rx_eco,power_mw,61.7043
 rob_rx_eco,setup_slack_ns,0.084163
 rob_rx_eco,synth_cells,42375
-rob_rx_eco,timed_endpoints,55322
+rob_rx_eco,timed_endpoints,68255
 rob_rx_eco,wire_length_um,564040
 rob_rx_lp,bench_cycles,14579
 rob_rx_lp,bench_drain_pkts_per_kcycle,996.1
@@ -58,14 +58,14 @@ rob_rx_lp,cell_area_um2,8821.18
 rob_rx_lp,core_area_um2,48802.6
 rob_rx_lp,die_area_um2,49761.7
 rob_rx_lp,excepted_endpoints,5448
-rob_rx_lp,exceptions,14
+rob_rx_lp,exceptions,13
 rob_rx_lp,hold_slack_ns,0.006781
 rob_rx_lp,max_delays_ns,0.6
 rob_rx_lp,period_ns,0.941176
 rob_rx_lp,power_mw,50.617
 rob_rx_lp,setup_slack_ns,0.062064
 rob_rx_lp,synth_cells,42985
-rob_rx_lp,timed_endpoints,55358
+rob_rx_lp,timed_endpoints,68303
 rob_rx_lp,wire_length_um,556716
 rob_rx_m128,bench_cycles,14579
 rob_rx_m128,bench_drain_pkts_per_kcycle,996.1
@@ -92,12 +92,12 @@ rob_rx_metal,cell_area_um2,8827.93
 rob_rx_metal,core_area_um2,48802.6
 rob_rx_metal,die_area_um2,49761.7
 rob_rx_metal,excepted_endpoints,5448
-rob_rx_metal,exceptions,14
+rob_rx_metal,exceptions,13
 rob_rx_metal,hold_slack_ns,0.007657
 rob_rx_metal,max_delays_ns,0.6
 rob_rx_metal,period_ns,0.862068
 rob_rx_metal,power_mw,55.6331
 rob_rx_metal,setup_slack_ns,0.052517
 rob_rx_metal,synth_cells,42924
-rob_rx_metal,timed_endpoints,55366
+rob_rx_metal,timed_endpoints,68311
 rob_rx_metal,wire_length_um,557882

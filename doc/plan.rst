@@ -93,8 +93,8 @@ clock pins of ``core_clk`` included. The tree stage aims the SRAM clock pins
 ``core_clk`` spans 83.6, 95.2, 92.9 and 80.3 ps at SS, over the 80 ps target
 in every release, and within it at TT and FF (record R11). The misses stand
 in the pending list of sign-off. The pins are early on purpose, because their
-inputs need 55 ps of hold (50 ps derated by 10%) and the
-early clock replaces about 1,200 hold buffer chains.
+inputs need 55 ps of hold (50 ps derated by 10%) and the early clock replaces
+about 1,200 hold buffer chains.
 
 Every pin of every clock path, from the port through the tree's buffers and
 gates to the clock pins, is held to 70 ps at every corner by

@@ -192,4 +192,14 @@ CI and clean run
 A dry run of ``.ci/run`` in a clean clone of commit 6dc8b0a with an empty
 HOME passed in 3,485 s (58.1 min), beside the sign-off runs of releases 1.1,
 1.2 and 1.4. No whole ``make -j4 signoff`` from a clean checkout has run
-since commit e4d9170.
+since commit e4d9170. Release 1.5's chain ran alone from a clean checkout of
+commit 6dc8b0a with an empty build folder (``make -j4 gds eco-gds lp-gds
+m128-gds``, then ``make m128-signoff``) in 6,426 s, beside the sign-off runs
+of releases 1.2 and 1.4 and a CI dry run::
+
+  SIGNOFF PASS rob_rx_m128: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  OPEN clock trees: 4 skew misses listed in signoff/pending under rob_rx_m128.clock_skew
+
+Every own check of the chain passed but the clock-trees report, which is
+open, and the DEFs and synthesized netlists of releases 1.0, 1.1, 1.2 and
+1.5 are byte-identical to the record runs' (sha256).

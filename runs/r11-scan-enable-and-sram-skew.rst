@@ -191,7 +191,8 @@ CI and clean run
 
 A dry run of ``.ci/run`` in a clean clone of commit 6dc8b0a with an empty
 HOME passed in 3,485 s (58.1 min), beside the sign-off runs of releases 1.1,
-1.2 and 1.4. No whole ``make -j4 signoff`` from a clean checkout has run
+1.2 and 1.4. A second, of commit 17f0038, passed in 2,796 s (46.6 min) beside
+release 1.5's clean chain. Later commits change documents only. No whole ``make -j4 signoff`` from a clean checkout has run
 since commit e4d9170. Release 1.5's chain ran alone from a clean checkout of
 commit 6dc8b0a with an empty build folder (``make -j4 gds eco-gds lp-gds
 m128-gds``, then ``make m128-signoff``) in 6,426 s, beside the sign-off runs

@@ -105,3 +105,9 @@ plusargs = ["+test=saturation"]
 [[extra_bench]]
 top = "window_bitmap_tb"
 files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/window_bitmap_tb.sv"]
+
+# The bench list is fixed and moves no head back, so the directed bench of
+# window commands that move a head back by 1 to 16 slots runs here.
+[[extra_bench]]
+top = "window_back_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/window_back_tb.sv"]

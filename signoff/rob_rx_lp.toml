@@ -92,3 +92,9 @@ reason = "buffer entries are written on the lane clock and read only after the s
 top = "rob_rx_tb"
 files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "build/lp/src/tb/rob_rx_tb.sv"]
 plusargs = ["+test=saturation"]
+
+# The bench list is fixed and moves no head back, so the directed bench of
+# window commands that move a head back by 1 to 16 slots runs here.
+[[extra_bench]]
+top = "window_back_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/window_back_tb.sv"]

@@ -13,6 +13,7 @@ include eco/metal/picture.mk
 include m128/m128.mk
 include flow/hold_gap.mk
 include tests/formal/formal.mk
+include tests/faults/faults.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/rob_rx.toml
@@ -53,7 +54,7 @@ CI_CHAIN_2 := eco-function g58-function
 CI_CHAIN_3 := metal-function m128-function
 CI_CHAIN_4 := place constraints-place equiv-place early check-layout g58-early m128-early
 CI_CHAIN_5 := doc-check m128-source-diff m128-model-check m128-model-check-fault eco-restart-base eco-mutants \
-  metal-lock-lost-base metal-mutants
+  metal-lock-lost-base metal-mutants fault-runs
 CI_CHAINS  := $(addprefix ci-chain-,1 2 3 4 5)
 CI_SOURCES := $(ECO_SRC)/applied $(LP_SRC)/applied $(G58_SRC)/applied $(METAL_SRC)/applied $(M128_SRC)/applied
 CI_MAKE     = $(MAKE) --no-print-directory $(addprefix -o ,$(CI_SOURCES))

@@ -1797,6 +1797,36 @@ first reset, while the miter assumes them from its second cycle. This holds
 because the miter starts from any state with a reset of one cycle, which a
 late cycle of the block's longer reset matches.
 
+Moves of a head back
+--------------------
+
+The bench list is fixed, and none of its runs moves a head back with
+packets stored. The directed bench ``tb/window_back_tb.sv`` does, and every
+sign-off configuration runs it as an extra bench. Context c is moved back by
+(c mod 16) + 1 slots, from head 16 for contexts 0 to 15 and from head 4,
+across the sequence wrap, for contexts 16 to 31, with sequences head + 1 to
+head + 15 stored behind its missing head. A move back by k keeps 15 - k of
+them. For each command the bench checks the result, the discarded count and
+the head and bitmap that the CONTEXT register then reads. It then sends the
+sequences from the new head on and the discarded ones again, and checks that
+each context releases every one of them in order with its data, that every
+packet was accepted and that no drop counter moved.
+
+Each patch in ``tests/faults`` is a one-line fault of the RTL, outside the
+mutant draw, that the directed bench must catch. ``make fault-runs`` (in CI)
+runs the bench on the RTL, where it must pass, and on a copy of the RTL with
+each patch applied, where it must fail.
+
+===================  =============================================  ==========================
+Fault                Change                                         Caught by
+===================  =============================================  ==========================
+scanner-move-back-8  ``shift_up`` of the release scanner tests      contexts 7 and 23, moved
+                     bits 2:0 of the move instead of 3:0, so a      back by 8, read an empty
+                     move of the head back by exactly 8 slots       bitmap after the move and
+                     clears the held bitmap and its packets are     never release sequences 17
+                     never released                                 and 5
+===================  =============================================  ==========================
+
 Reference model
 ---------------
 

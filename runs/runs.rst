@@ -51,6 +51,7 @@ r11 release 1.4, record run             e4d9170  sign-off      +52.5    0      +
 r11 release 1.5, record run             e4d9170  sign-off      +54.7    0      +9.0   0         0      8,901
 r11 1.5 trial, aim 45, pad beyond 50    none     hold stage    +55.7    0      +12.0  0         n/a    n/a
 r11 1.5 trial, aim 50, pad beyond 55    none     hold stage    +22.7    0      +12.0  0         n/a    n/a
+r12 move-back bench, fault runs         7f3505c  bench         n/a      n/a    n/a    n/a       n/a    n/a
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
 
 (a) Every check but the equivalence check, which was stopped when layout 3

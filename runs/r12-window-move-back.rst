@@ -78,10 +78,42 @@ check, with each configuration's extra benches, caught 90% of the drawn
 mutants and 85% of those in control logic for release 1.0, and 90% and 90%
 for releases 1.1 to 1.5.
 
+Clean run
+---------
+
+``make -j4 signoff`` ran from a clean checkout of commit 7f3505c with an
+empty build folder, beside the CI dry run, and rebuilt all six layouts. The
+sign-off run of release 1.5 was killed for lack of memory, and its chain
+(``make m128-signoff``) was run again alone in the same build, where it
+exited 0 in 3,294 s. The other two chains passed every step, and the whole
+run took 9,436 s. Every configuration ended ``SIGNOFF PASS`` with the lock
+and the recorded figures compared, and the clock-trees report is OPEN on the
+listed skew misses::
+
+  SIGNOFF PASS rob_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_rx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  OPEN clock trees: 4 skew misses listed in signoff/pending under rob_rx_eco.clock_skew
+
+=======  ======  =========  ========  ======================  ====================
+Release  Checks  Setup, ps  Hold, ps  Mutants (all, control)  New bench, coverage
+=======  ======  =========  ========  ======================  ====================
+1.0      29      +84.2      +9.15     90%, 85%                passes
+1.1      30      +84.2      +9.32     90%, 90%                passes
+1.2      30      +62.1      +6.78     90%, 90%                passes
+1.3      30      +52.5      +7.66     90%, 90%                passes
+1.4      30      +52.5      +7.66     90%, 90%                passes
+1.5      30      +54.7      +8.97     90%, 90%                passes
+=======  ======  =========  ========  ======================  ====================
+
+The slacks equal those of record R11. The new bench ran in each coverage
+check. The gatesim check repeats the bench list alone, so the new bench ran
+on no netlist.
+
 Not done
 --------
 
-No RTL was changed. A release run does not count extra benches, so the
+No RTL was changed. The new bench was not run on a synthesized or routed
+netlist. A release run does not count extra benches, so the
 release bars for mutants and coverage do not see the new bench. The fault
 is not in the sign-off command's mutant draw, so no sign-off mutant figure
 counts it.

@@ -52,6 +52,7 @@ r11 release 1.5, record run             e4d9170  sign-off      +54.7    0      +
 r11 1.5 trial, aim 45, pad beyond 50    none     hold stage    +55.7    0      +12.0  0         n/a    n/a
 r11 1.5 trial, aim 50, pad beyond 55    none     hold stage    +22.7    0      +12.0  0         n/a    n/a
 r12 move-back bench, fault runs         7f3505c  bench         n/a      n/a    n/a    n/a       n/a    n/a
+r12 make signoff, clean checkout (e)    7f3505c  sign-off      +62.1    0      +6.8   0         0      8,821
 ======================================  =======  ============  =======  =====  =====  ========  =====  ========
 
 (a) Every check but the equivalence check, which was stopped when layout 3
@@ -59,4 +60,6 @@ replaced the layout. (b) ``SIGNOFF OPEN``: the equivalence check undecided
 at patience 3, as listed then. (c) ``SIGNOFF FAIL`` on the frozen check,
 which lacked release 1.2's macro view, and on the record, which had no rows
 yet. (d) Release 1.3's and 1.4's chain was run again in the same build after
-an out-of-memory kill (R10, Clean run).
+an out-of-memory kill (R10, Clean run). (e) All six releases passed, and the
+row gives release 1.2's figures (the others are in R12). Release 1.5's chain
+was run again alone in the same build after an out-of-memory kill.

@@ -1,9 +1,8 @@
 R12 window commands that move a head back
 =========================================
 
-A one-line fault of the release scanner passed every check of ``make test``
-at commit 5b6c24b. In ``rtl/release_scanner.sv`` it reads the move's bits 2:0
-instead of 3:0 when it decides a move of the head back::
+The one-line fault below of ``rtl/release_scanner.sv`` reads the move's bits
+2:0 instead of 3:0 when it decides a move of the head back::
 
   shift_up <= (command_delta[11:4] == 8'hFF) & (command_delta[2:0] != 4'd0);
 
@@ -11,8 +10,9 @@ A window command that moves a head back by exactly 8 slots then leaves
 ``shift_up`` and ``shift_down`` both low, so the realigned bitmap is zero.
 The discarded count comes from the keep mask and stays right, but every kept
 packet loses its bitmap bit and is never released. An output shows it, but
-no run of the bench list or of the extra benches moved a head back with
-packets stored.
+no run of the bench list or of the extra benches at commit 5b6c24b moves a
+head back with packets stored. The bench list's cases run and the
+forward-only window bench were run on the fault, and both pass.
 
 The test
 --------
